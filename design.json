@@ -18,6 +18,7 @@
     "rtl/quant_lane.v",
     "rtl/rate_est.v",
     "rtl/recon_path.v",
+    "rtl/reset_mux.v",
     "rtl/reset_sync.v",
     "rtl/sram_128x64.v",
     "rtl/sram_256x64.v",

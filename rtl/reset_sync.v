@@ -7,6 +7,8 @@ module reset_sync (
 );
 
     wire rst_n_sync;
+    wire pin_reset;
+    wire sync_reset;
     reg  core_delay;
 
     sync_cell u_sync (
@@ -21,7 +23,21 @@ module reset_sync (
     end
 
     // the tester drives the reset directly in test mode
-    assign port_reset = test_mode ? ~rst_n : ~rst_n_sync;
-    assign core_reset = test_mode ? ~rst_n : core_delay;
+    assign pin_reset = ~rst_n;
+    assign sync_reset = ~rst_n_sync;
+
+    reset_mux u_port_mux (
+        .test_mode  (test_mode),
+        .test_reset (pin_reset),
+        .func_reset (sync_reset),
+        .reset      (port_reset)
+    );
+
+    reset_mux u_core_mux (
+        .test_mode  (test_mode),
+        .test_reset (pin_reset),
+        .func_reset (core_delay),
+        .reset      (core_reset)
+    );
 
 endmodule
