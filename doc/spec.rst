@@ -505,3 +505,36 @@ block's power pins. The static drop is at most 3% per rail at 2 mW for each
 clock pins on the register tree, balanced so that port registers sit within
 30 ps of the mean arrival. Standard cells use LVT, with SLVT only where timing
 needs it, at most 32% of cells.
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesis of the frozen RTL at the slow
+corner (commit 64eee32, 81,452 cells) and is fixed from then on.
+
+================================= ====================
+quantity                          value
+================================= ====================
+standard-cell area                13,538.0 um2
+macro area (LEF outlines)         4,425.3 um2
+core area at 54%                  33,265.4 um2
+core width, on a 0.432 um grid    223.344 um
+core height, on a 2.16 um grid    149.040 um
+core                              33,287.2 um2 (53.96%)
+margin on each side               2.16 um
+die                               227.664 x 153.360 um
+die area                          34,914.6 um2
+================================= ====================
+
+The core area is the cell and macro area divided by 0.54. Its width is the
+square root of 1.5 times that area (223.38 um), rounded to the 0.432 um grid,
+and its height is the width over 1.5 (148.90 um), rounded to the 2.16 um row
+grid. Both grids are common multiples of the row, site and M4 and M5 track
+pitches, so macro corners and core edges land on tracks.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 64eee32. From then on an RTL change needs a reason
+from a report, a review or a failing test, and the outline above stays as it
+is.

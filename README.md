@@ -12,8 +12,10 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 **Status: not signed off.** The RTL, testbench and layout are complete at
 full size, the routed layout reached GDS, and the first full sign-off run
-passed 23 checks and left six open; the routing markers have since been mended in the floorplan (signoff/pending lists the rest). RTL freeze has not
-been declared.
+passed 23 checks and left six open; the routing markers have since been
+mended in the floorplan (signoff/pending lists the rest). The RTL is frozen at
+commit 64eee32, and the die outline of 227.664 x 153.360 um (34,914.6 um2) is
+fixed from its synthesis (doc/spec.rst, section Floorplan).
 
 ## Targets and results
 
