@@ -1,6 +1,7 @@
 module intra_pred (
     input  wire          clk,
     input  wire          reset,
+    input  wire          scan_enable,
     input  wire          mb_begin,
     input  wire [7:0]    mb_row,
     input  wire [6:0]    mb_col,
@@ -39,10 +40,6 @@ module intra_pred (
     // tap numbering of the prediction stage
     localparam TAP_AVG2 = 13;
     localparam TAP_CORNER_LEFT = 22;
-
-    // No scan enable reaches this unit, so the gates open on their
-    // functional enables alone.
-    wire gate_test_enable = 1'b0;
 
     genvar g;
 
@@ -144,14 +141,14 @@ module intra_pred (
     clock_gate u_gate_bottom (
         .clk         (clk),
         .enable      (final_bottom_block | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_bottom)
     );
 
     clock_gate u_gate_right (
         .clk         (clk),
         .enable      (final_right_block | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_right)
     );
 
@@ -174,7 +171,7 @@ module intra_pred (
     clock_gate u_gate_above (
         .clk         (clk),
         .enable      (edge_phase[PHASE_ABOVE] | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_above)
     );
 
@@ -212,7 +209,7 @@ module intra_pred (
     clock_gate u_gate_left (
         .clk         (clk),
         .enable      (mb_end | (mb_begin & (mb_col == 7'd0)) | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_left)
     );
 
@@ -234,7 +231,7 @@ module intra_pred (
     clock_gate u_gate_derived (
         .clk         (clk),
         .enable      ((|edge_phase[PHASE_LAST:PHASE_ABOVE+1]) | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_derived)
     );
 
@@ -320,7 +317,7 @@ module intra_pred (
     clock_gate u_gate_neighbour (
         .clk         (clk),
         .enable      (subblock_commit | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_neighbour)
     );
 
@@ -347,7 +344,7 @@ module intra_pred (
     clock_gate u_gate_request (
         .clk         (clk),
         .enable      (request_valid | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_request)
     );
 
@@ -487,7 +484,7 @@ module intra_pred (
     clock_gate u_gate_prediction (
         .clk         (clk),
         .enable      (stage_valid | reset),
-        .test_enable (gate_test_enable),
+        .test_enable (scan_enable),
         .gated_clk   (clk_prediction)
     );
 

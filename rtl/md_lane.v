@@ -590,6 +590,7 @@ module md_lane #(
     intra_pred u_intra_pred (
         .clk              (clk),
         .reset            (core_reset),
+        .scan_enable      (scan_en),
         .mb_begin         (mb_begin),
         .mb_row           (mb_row),
         .mb_col           (mb_col),
@@ -720,6 +721,7 @@ module md_lane #(
     wire         rate_valid;
     wire [12:0]  rate;
     wire         best_nonzero;
+    wire [24:0]  winner_flags;
     wire         q_evaluate = q_valid & (q_kind != KIND_FINAL);
 
     rate_est u_rate_est (
@@ -793,8 +795,6 @@ module md_lane #(
     );
 
     // reconstruction and output beats
-    wire [24:0]  winner_flags;
-
     recon_path #(
         .FORWARD_LATENCY (FORWARD_LATENCY),
         .QUANT_LATENCY   (QUANT_LATENCY),
