@@ -4,7 +4,8 @@ SIGNOFF_CONFIG := signoff/md_lane.toml
 SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
-.PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault layout signoff signoff-ci ci clean
+.PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
+  reset-four-state reset-four-state-fault layout signoff signoff-ci ci clean
 
 all: layout
 
@@ -59,7 +60,23 @@ scan-shift:
 
 # chain 7 one flop short, so its output arrives a shift early and inverted
 scan-shift-fault:
-	! $(PYTHON) scripts/scan_shift.py tests/cases/scan_chains_short.txt $(FLOW_RESULTS)/6_final.v --out build/scan_shift/fault
+	mkdir -p build/scan_shift
+	awk -f tests/cases/scan_chain_short.awk $(SCAN_CHAINS) > build/scan_shift/chains_short.txt
+	! $(PYTHON) scripts/scan_shift.py build/scan_shift/chains_short.txt $(FLOW_RESULTS)/6_final.v --out build/scan_shift/fault \
+	  > build/scan_shift/fault.log
+	grep '^FAIL chain 7 clock' build/scan_shift/fault.log
+
+# every output from unknown state through both resets, on the final netlist and on the RTL
+reset-four-state:
+	$(PYTHON) scripts/reset_four_state.py $(FLOW_RESULTS)/6_final.v --out build/reset_four_state/final
+	$(PYTHON) scripts/reset_four_state.py --rtl --out build/reset_four_state/rtl
+
+# the ec_valid flop of a small netlist has its reset tied off, so ec_valid stays unknown
+reset-four-state-fault:
+	mkdir -p build/reset_four_state
+	! $(PYTHON) scripts/reset_four_state.py tests/cases/reset_untied.v --out build/reset_four_state/fault \
+	  > build/reset_four_state/fault.log
+	grep '^FAIL ec_valid ' build/reset_four_state/fault.log
 
 # every stage from a clean checkout, in order
 layout:
@@ -74,6 +91,8 @@ signoff: layout
 	$(MAKE) check-slvt check-slvt-fault check-floorplan CHECK_STAGE=3_place
 	$(MAKE) scan-shift-fault
 	$(MAKE) scan-shift
+	$(MAKE) reset-four-state-fault
+	$(MAKE) reset-four-state
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
