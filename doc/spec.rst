@@ -537,4 +537,11 @@ RTL freeze
 
 The RTL is frozen at commit 64eee32. From then on an RTL change needs a reason
 from a report, a review or a failing test, and the outline above stays as it
-is.
+is. Changes since the freeze:
+
+======== ============================================== ==================================================
+commit   change                                         reason
+======== ============================================== ==================================================
+0f37fc8  intra_pred's eight clock gates take their      the scan shift simulation failed chains 0 to 6,
+         test enable from scan_en                       first at flops behind those gates
+======== ============================================== ==================================================
