@@ -43,7 +43,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(EARLY_STAGE).def --out $(SIGNOFF_OUT)/early_$(EARLY_STAGE)
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 # own checks on the final layout
 check-slvt:
@@ -88,7 +88,9 @@ layout:
 	$(MAKE) final
 
 signoff: layout
+	$(MAKE) handoff
 	$(MAKE) check-slvt check-slvt-fault check-floorplan CHECK_STAGE=3_place
+	$(MAKE) clock-report-fault clock-report
 	$(MAKE) scan-shift-fault
 	$(MAKE) scan-shift
 	$(MAKE) reset-four-state-fault

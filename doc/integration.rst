@@ -20,8 +20,42 @@ SPEF           build/handoff/md_lane.spef                           ``make hando
 SDC            constraints/md_lane.sdc (SIGNOFF_MODE func or shift) committed
 ============== ==================================================== ==========================
 
-The views are built from the committed sources by ``make handoff``. None is
-committed.
+``make handoff`` builds the views from the final layout of ``make layout``
+(``FLOW_WORK`` names another layout). None is committed. The logs, the
+constraints that the timing models were written from and the read-back
+figures stay in build/handoff/work.
+
+The GDS is the layout flow's final GDS. The SRAM macros have no layout in the
+kit, so the GDS places them by name without their cells, which the top's GDS
+has to supply.
+
+The LEF is an abstract of the block at the size of its die. It covers M1 to M9
+over the whole block with obstructions, so the top routes nothing across it.
+The motion-search pins are on the west edge on M4 and M6, the entropy-coder
+and frame-store pins on the east edge on M4, and the north and south pins on
+M5. VDD and VSS are the M9 straps.
+
+Each Liberty view is a timing model of the block in mode func, written in a
+session that holds the libraries of its corner only. The slow view uses the
+SS libraries (0.63 V, 100 C), the fast view the FF libraries (0.77 V, 0 C).
+Both use the SRAM macros' typical views, so the figures that pass through a
+macro are estimates. The models hold the clock trees' latency and the
+constraints' on-chip derates. The board's driving cells and loads of the SDC
+are left out of the models, so the top adds its own. Shift mode is not
+modelled, and ``scan_en``, ``test_mode``, ``ahb_hsize``, ``ahb_htrans[0]`` and
+``ahb_haddr[1:0]`` have no arcs. The clock-domain bounds of the SDC lie inside
+the block and do not appear in the models.
+
+The netlist has the cells of the layout without fill, decap and tap cells,
+and without supply connections. The SPEF is extracted from the final layout
+with the kit's extraction rules, as the layout flow's own final extraction
+is.
+
+``make handoff`` fails unless both Liberty views can be read back with the
+LEF in a fresh session, the LEF's size matches the die, every signal pin lies
+on its edge and layer and has a pin in the Liberty views, and every
+clock-to-output arc of the sampled ports is faster in the fast view than in
+the slow one.
 
 Clocks and resets
 -----------------
@@ -33,10 +67,11 @@ any time, for at least 16 cycles of ``clk``. ``hresetn`` must be released on an
 ``hclk`` edge, as AHB-Lite requires, and asserted for at least 8 cycles of
 ``hclk``. During scan shift both clocks run at 100 MHz, ``scan_en`` and
 ``test_mode`` are high, and the 16 chains run from ``scan_in`` to
-``scan_out`` (chains 14 and 15 on ``hclk``, the rest on ``clk``). A scan chain
+``scan_out`` (chain 15 on ``hclk``, chains 0 to 14 on ``clk``). A scan chain
 passes through inverting scan flops, so a chain's output is its input
-inverted once for each flop; the chain order and lengths are written by the
-layout flow to build/flow/reports/asap7/md_lane/main/scan_chains.txt.
+inverted once for each flop. The layout flow writes the chain order and
+lengths to scan_chains.txt beside the final database
+(build/flow/results/asap7/md_lane/main).
 
 Port timing
 -----------

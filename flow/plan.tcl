@@ -48,3 +48,6 @@ set plan(hclk_chains) {15}
 set plan(asynchronous_inputs) {rst_n}
 # register names of the synchronizer cell's stages, first to last
 set plan(sync_stages) {stage1 stage2}
+
+# clock tree
+set plan(port_window_ps) 30.0

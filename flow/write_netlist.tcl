@@ -1,5 +1,5 @@
 # netlist of a saved stage for the equivalence check, without the scan outputs
-# and without the taps, which have no function
+# and without cells that have no signal pin (taps, fill and decaps)
 read_db $::env(FLOW_RESULTS)/$::env(NETLIST_STAGE).odb
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -8,4 +8,18 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $::env(NETLIST_FILE)
+
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$signals == 0} {
+    lappend physical [$master getName]
+  }
+}
+puts "write_netlist: left out [join $physical { }]"
+write_verilog -remove_cells $physical $::env(NETLIST_FILE)
