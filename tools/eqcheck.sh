@@ -30,6 +30,22 @@ while read -r line; do
   case "$line" in ''|'#'*) continue ;; /*) sources+=("$line") ;; *) sources+=("$project/$line") ;; esac
 done < "$file_list"
 
+# RTL that differs from what was synthesized stops the run: a reference and a
+# netlist of different builds never match, and the search then only runs out
+# of time.
+if [ -n "$stages" ]; then
+  record=$(dirname "$stages")/sources.sha256
+  if [ ! -f "$record" ]; then
+    echo "eqcheck.sh: $record is missing, so the synthesized RTL is unknown" >&2
+    exit 4
+  fi
+  if ! (cd "$project" && sha256sum --quiet -c "$record" >&2); then
+    echo "eqcheck.sh: the RTL differs from the one synthesized in $(dirname "$stages")" >&2
+    exit 4
+  fi
+fi
+sha256sum "${sources[@]}" > sources.sha256
+
 # With scan stitched, the scan outputs are left out of both designs.
 ref_args=()
 if [ "$scan" = scan ]; then
@@ -39,7 +55,8 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top md_lane "${lib_args[@]}" "${ref_args[@]}" -o in/ref.v --findings in/findings.txt "${sources[@]}" > ref.log 2>&1
+gatesyn ref --top md_lane "${lib_args[@]}" "${ref_args[@]}" -o in/ref.v --findings in/findings.txt "${sources[@]}" > ref.log 2>&1 \
+  || { tail -5 ref.log; exit 4; }
 
 cp "$netlist" in/md_lane.v
 if [ -n "$stages" ]; then
@@ -73,7 +90,7 @@ fi
   if [ -n "$stages" ]; then
     echo "hints: ['in/stages']"
   fi
-  echo "budget_wall_s: ${EQCHECK_WALL_S:-3600}"
+  echo "budget_wall_s: ${EQCHECK_WALL_S:-1800}"
   echo "threads: ${NUM_CORES:-4}"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"

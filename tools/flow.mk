@@ -31,7 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-floorplan-faults check-constraints \
-  check-constraints-faults place-report placed-image eqcheck eqcheck-scan
+  check-constraints-faults place-report placed-image eqcheck eqcheck-scan eqcheck-final handoff \
+  clock-report clock-report-fault
 
 $(SYNTH_DIR)/files.f: $(DESIGN_JSON)
 	mkdir -p $(dir $@)
@@ -43,6 +44,7 @@ synth: $(FILE_LIST)
 	NUM_CORES=$(NUM_CORES) gatesyn $(PROJECT_ROOT)/tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	cd $(PROJECT_ROOT) && sha256sum $$(grep -v '^#' $(FILE_LIST)) > $(SYNTH_DIR)/sources.sha256
 	cat $(SYNTH_DIR)/summary.txt
 	cp -p $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp -p $(PROJECT_ROOT)/constraints/md_lane.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -131,22 +133,77 @@ placed-image:
 	  IMAGE_FILE=$(FLOW_REPORTS)/placed.png openroad -exit $(PROJECT_ROOT)/flow/placed_image.tcl > $(FLOW_LOGS)/placed_image.log 2>&1
 	ls -l $(FLOW_REPORTS)/placed.png
 
-# equivalence of the synthesized netlist, and of the placed one with scan
-# stitched, against the RTL
-EQCHECK_WORK = $(realpath $(PROJECT_ROOT)/build)/eqcheck/$(FLOW_VARIANT)
+# equivalence against the RTL of the synthesized netlist, and of a laid-out
+# one with scan stitched: the placed stage or the final layout
+EQCHECK_WORK   ?= $(realpath $(PROJECT_ROOT)/build)/eqcheck/$(FLOW_VARIANT)
+EQCHECK_WALL_S ?= 1800
+EQCHECK_ENV     = NUM_CORES=$(NUM_CORES) EQCHECK_WALL_S=$(EQCHECK_WALL_S)
 
 eqcheck:
 	mkdir -p $(EQCHECK_WORK)
-	NUM_CORES=$(NUM_CORES) $(PROJECT_ROOT)/tools/eqcheck.sh $(EQCHECK_WORK)/synth $(NETLIST) $(SYNTH_DIR)/stages $(FILE_LIST)
+	$(EQCHECK_ENV) $(PROJECT_ROOT)/tools/eqcheck.sh $(EQCHECK_WORK)/synth $(NETLIST) $(SYNTH_DIR)/stages $(FILE_LIST)
+
+# The stage's netlist goes beside the run folder, which the script clears.
+define eqcheck_layout
+	mkdir -p $(EQCHECK_WORK)
+	cd $(FLOW_RESULTS) && NETLIST_STAGE=$(1) NETLIST_FILE=$(EQCHECK_WORK)/$(1).noscan.v \
+	  $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/write_netlist.tcl > $(EQCHECK_WORK)/write_netlist.$(1).log 2>&1 \
+	  || { tail -5 $(EQCHECK_WORK)/write_netlist.$(1).log; exit 1; }
+	$(EQCHECK_ENV) $(PROJECT_ROOT)/tools/eqcheck.sh $(EQCHECK_WORK)/$(2) $(EQCHECK_WORK)/$(1).noscan.v \
+	  $(SYNTH_DIR)/stages $(FILE_LIST) scan
+endef
 
 eqcheck-scan:
-	mkdir -p $(EQCHECK_WORK)
-	cd $(FLOW_RESULTS) && NETLIST_STAGE=$(CHECK_STAGE) NETLIST_FILE=$(FLOW_RESULTS)/$(CHECK_STAGE).noscan.v \
-	  $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/write_netlist.tcl > $(FLOW_LOGS)/write_netlist.log 2>&1
-	NUM_CORES=$(NUM_CORES) $(PROJECT_ROOT)/tools/eqcheck.sh $(EQCHECK_WORK)/scan $(FLOW_RESULTS)/$(CHECK_STAGE).noscan.v \
-	  $(SYNTH_DIR)/stages $(FILE_LIST) scan
+	$(call eqcheck_layout,$(CHECK_STAGE),scan)
+
+eqcheck-final:
+	$(call eqcheck_layout,6_final,final)
 
 # the placed layout as DEF, for sign-off's early run
 $(FLOW_RESULTS)/md_lane.placed.def: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_RESULTS) && DEF_STAGE=3_place $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/write_def.log 2>&1
 	cp $(FLOW_RESULTS)/3_place.def $@
+
+# hand-off views of the final layout
+# Each Liberty view is written in a session of its own corner, since with both
+# corners loaded the fast model took the slow clock-to-output.
+HANDOFF_DIR  ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK  = $(HANDOFF_DIR)/work
+HANDOFF_RUN   = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/handoff.tcl
+
+handoff:
+	$(call stage_from,6_final.odb)
+	$(call stage_from,6_final.gds)
+	rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR)/md_lane.* $(HANDOFF_DIR)/md_lane_*.lib
+	mkdir -p $(HANDOFF_WORK)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/md_lane.gds
+	HANDOFF_STEP=views $(HANDOFF_RUN) > $(HANDOFF_WORK)/views.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/views.log; exit 1; }
+	grep -E '^(netlist|spef) ' $(HANDOFF_WORK)/views.log
+	for corner in slow fast; do \
+	  HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/liberty_$$corner.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	  HANDOFF_STEP=check HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(HANDOFF_WORK)/check_$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|$$corner )|^Error" $(HANDOFF_WORK)/check_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	HANDOFF_STEP=compare $(HANDOFF_RUN) > $(HANDOFF_WORK)/compare.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|^Error' $(HANDOFF_WORK)/compare.log; exit $$status
+	ls -l $(HANDOFF_DIR)
+
+# insertion delay, spread and port registers of both clock trees, one corner a session
+clock-report:
+	for corner in slow fast; do \
+	  cd $(FLOW_RESULTS) && CLOCK_CORNER=$$corner $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/scripts/report_clocks.tcl \
+	    > $(FLOW_LOGS)/report_clocks.$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|$$corner )|^Error" $(FLOW_LOGS)/report_clocks.$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# four buffers on one port register's clock pin put it over the window
+clock-report-fault:
+	cd $(FLOW_RESULTS) && ! CLOCK_CORNER=slow CLOCK_EDIT=$(PROJECT_ROOT)/tests/cases/clock_port_late.tcl \
+	  $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/scripts/report_clocks.tcl > $(FLOW_LOGS)/report_clocks.fault.log 2>&1
+	grep '^FAIL slow clk port registers' $(FLOW_LOGS)/report_clocks.fault.log
