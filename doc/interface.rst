@@ -255,6 +255,11 @@ hresetn during a row transfer                       the staged row is written in
 rst_n during a row transfer                         the row may or may not be written;
                                                     ROW_PENDING clears; software reloads the
                                                     tables after a core reset
+rst_n during a START transfer or a frame            the START or the frame is abandoned and no
+                                                    frame runs after the reset; STATUS shows
+                                                    CORE_RESET alone, then 0; FRAME_DONE is
+                                                    not set, and START_ERR is set where the
+                                                    reset meets the core's confirmation
 rst_n in mid-traffic                                ready and valid drop at the first edge of
                                                     the synchronized reset; no beat is taken
                                                     or offered until the lane is idle again
