@@ -667,13 +667,16 @@ def build_keyframe(seed):
 def build_wide():
     rng = random.Random(SEED_WIDE)
     rows = plausible_rate_rows(rng, plausible_mode_costs(rng))
-    case = Case("wide", 128, 1, 12000, vp8_quant_registers(60), rows)
-    textures = {name: Texture(rng, amplitude, waves=2, low=0.01, high=0.08)
-                for name, amplitude in (("y", 40), ("u", 10), ("v", 10))}
-    for index in range(case.width):
-        left = 16 * index
-        source = sample_blocks(textures, 0, left, rng, 1)
-        blocks = sample_blocks(textures, 0, left + (index % 3) - 1, rng, 1)
+    case = Case("wide", 128, 2, 12000, vp8_quant_registers(40), rows)
+    textures = {name: Texture(rng, amplitude, waves=2, low=0.01, high=0.6)
+                for name, amplitude in (("y", 120), ("u", 30), ("v", 30))}
+    # The second row reads the context flags that the first row left in every
+    # column of the store, so the textures are busy enough to leave some set.
+    # At q index 40 both Y2 dequantization factors have bit 6 set.
+    for index in range(case.width * case.height):
+        row, column = divmod(index, case.width)
+        source = sample_blocks(textures, 16 * row, 16 * column, rng, 6)
+        blocks = sample_blocks(textures, 16 * row, 16 * column + (index % 3) - 1, rng, 6)
         header = mv_header(index, 0, (index % 3) - 1, rng, True)
         case.add(source, [(header, blocks)])
     return case
@@ -806,7 +809,14 @@ def build_minimal():
     case = Case("minimal", 1, 1, 5000, vp8_quant_registers(0), rows)
     textures = {name: Texture(rng, amplitude) for name, amplitude in (("y", 50), ("u", 20), ("v", 20))}
     source = sample_blocks(textures, 0, 0, rng, 2)
-    case.add(source, inter_candidates(0, textures, 0, 0, rng, 1, 0, 3))
+    # The candidate is the source but for luma block 5, whose residual has the
+    # rows (17, -17, -17, 17). At q index 0 that quantizes to a level of 34 at
+    # zigzag position 5, the largest magnitude of the DCT_CAT4 range.
+    residual = (17, -17, -17, 17)
+    prediction = [list(block) for block in source]
+    prediction[5] = [md.clamp255(pixel - residual[k % 4]) for k, pixel in enumerate(source[5])]
+    header = mv_header(0, 0, 1, rng, True)
+    case.add(source, [(header, prediction)])
     return case
 
 
