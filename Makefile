@@ -5,7 +5,7 @@ SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
-  reset-four-state reset-four-state-fault layout signoff signoff-ci ci clean
+  reset-four-state reset-four-state-fault layout picture signoff signoff-ci ci clean
 
 all: layout
 
@@ -96,6 +96,11 @@ signoff: layout
 	$(MAKE) reset-four-state-fault
 	$(MAKE) reset-four-state
 	signoff run $(SIGNOFF_CONFIG)
+
+# the README's picture of the routed layout
+picture:
+	$(MAKE) placed-image CHECK_STAGE=6_final
+	convert $(FLOW_REPORTS)/placed.png -resize 900x -colors 256 doc/images/md_lane_routed.png
 
 clean:
 	rm -rf build/*

@@ -75,3 +75,16 @@ The same netlist was placed and routed again with a 0.48 um gap between the
 stacked column SRAMs. The router then reported no marker, the flow's own
 timing at the end read +19.6 ps worst setup slack, and sign-off's routing
 check passed 7 of 7 on that layout. The other checks were not rerun on it.
+
+Later findings
+--------------
+
+The undecided equivalence run above had compared a netlist and a reference of
+two RTL versions: the placed netlist came from an older synthesis of the RTL
+before commit 6fc5d7d, and the reference from 6fc5d7d itself (24,934 against
+25,528 registers), so no proof could succeed. With both from one build the
+placed and routed netlists are proved equal in about a minute (see the record
+of the frozen pass). The two M4 markers were mended by the column gap, not by
+an ECO. The mutant check's failing reading came from two part-selects written
+at a run-time index (source_hold in md_lane, the submode record in mode_seq),
+which are now written through fixed slices (commit 24096f7).

@@ -1,10 +1,12 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at SS with the
-flow's own estimate (placement) or extraction (route), in ps; area is the
-standard-cell area in um2 without macros. Each run has a record of its own
-below.
+One row for each run that decided something. Setup timing is at SS with the
+flow's own estimate (placement) or sign-off's extraction (sign-off), and hold
+is the worst over the corners, in ps; area is the standard-cell area in um2
+without macros. Each run has a record of its own below. runs/signoff.csv holds
+the main figures of the frozen pass as the sign-off command wrote them with
+``--record``; later runs are held to them within 2%.
 
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 run                         RTL      stage    cells        WNS      TNS   hold  overflow DRC     area
@@ -14,6 +16,8 @@ trial synthesis             b9d96bd  place    103,760 syn  -20.3    -20   3.6   
 area and timing closure     6fc5d7d  place    81,630 syn   -19.8    -232  7.7   0        n/a     15,862
                                               86,092 pl
 first full pass             6fc5d7d  sign-off 101,879 pl   +25.8    0     7.6   0        2       17,205
+frozen pass                 0f37fc8  sign-off 81,358 syn   +39.2    0     4.7   0        0       17,139
+                                              101,476 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -24,3 +28,4 @@ Records
    trial_synthesis
    closure
    first_full_pass
+   frozen_pass
