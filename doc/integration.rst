@@ -82,6 +82,11 @@ frame-store ports, and 900 ps of the ``hclk`` period on the AHB-Lite port and
 ``irq``. Every output comes from a flop and every input goes to a flop near
 its pin.
 
+Inside the block the worst hold slack is +4.7 ps at FF and the worst setup
+slack +39.2 ps at SS (runs/frozen_pass.rst). Flat timing at a top can read
+hold inside a block a few picoseconds worse than the block alone, so the top
+should time the block flat with its SPEF before it signs off hold.
+
 Power
 -----
 

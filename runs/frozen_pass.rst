@@ -128,3 +128,30 @@ condition held low (control) before PERF_RECON reads it
 mode_seq.v:673, reset value  row_q is loaded at every START, and read only
 of row_q (control)           at the start of a macroblock
 ============================ ================================================
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit e887f32, with an
+empty build folder: synthesis to GDS, the hand-off views, the project's own
+checks with their fault twins, and the whole sign-off command (all cores, 41
+minutes in all). The layout came out identical in every recorded figure
+(81,358 synthesized and 101,476 placed cells, setup +39.2 ps, hold +4.7 ps),
+every own check passed and every fault twin failed as it must, and the
+sign-off command ended::
+
+    PASS  mutants      2 of 2 items passed, 1671 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS md_lane: 28 passed; not applicable: lock, frozen, antenna,
+      rebuilt, levels, faults
+
+The clone lay outside the project's usual place, where the locked limits are
+not found, so lock was not applicable there. The same command in the
+project's own checkout, on the same layout with ``--record`` (38 minutes),
+also compared the lock and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS md_lane: 28 passed; not applicable: frozen, antenna, rebuilt,
+      levels, faults, record
+
+Its figures equal those of runs/signoff.csv.

@@ -18,6 +18,8 @@ area and timing closure     6fc5d7d  place    81,630 syn   -19.8    -232  7.7   
 first full pass             6fc5d7d  sign-off 101,879 pl   +25.8    0     7.6   0        2       17,205
 frozen pass                 0f37fc8  sign-off 81,358 syn   +39.2    0     4.7   0        0       17,139
                                               101,476 pl
+frozen pass, final tests    0f37fc8  PASS     81,358 syn   +39.2    0     4.7   0        0       17,139
+                                              101,476 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
