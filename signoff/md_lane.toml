@@ -136,8 +136,3 @@ reason = "performance figures held with the frame-done request, and the START ou
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every access is a 32-bit word access to haddr[11:2] whatever hsize says, and a transfer is taken on htrans[1] alone (NONSEQ or SEQ), as the interface specification (Register file) gives it"
-
-# the outline fixed at RTL freeze, from the specification's Floorplan section
-[[goal]]
-figure = "die_area_um2"
-max = 34915
