@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-floorplan-faults check-constraints \
-  check-constraints-faults place-report placed-image eqcheck eqcheck-scan eqcheck-final handoff \
+  check-constraints-faults place-report placed-image equivalence equivalence-scan equivalence-final handoff \
   clock-report clock-report-fault
 
 $(SYNTH_DIR)/files.f: $(DESIGN_JSON)
@@ -139,7 +139,7 @@ EQCHECK_WORK   ?= $(realpath $(PROJECT_ROOT)/build)/eqcheck/$(FLOW_VARIANT)
 EQCHECK_WALL_S ?= 1800
 EQCHECK_ENV     = NUM_CORES=$(NUM_CORES) EQCHECK_WALL_S=$(EQCHECK_WALL_S)
 
-eqcheck:
+equivalence:
 	mkdir -p $(EQCHECK_WORK)
 	$(EQCHECK_ENV) $(PROJECT_ROOT)/tools/eqcheck.sh $(EQCHECK_WORK)/synth $(NETLIST) $(SYNTH_DIR)/stages $(FILE_LIST)
 
@@ -153,10 +153,10 @@ define eqcheck_layout
 	  $(SYNTH_DIR)/stages $(FILE_LIST) scan
 endef
 
-eqcheck-scan:
+equivalence-scan:
 	$(call eqcheck_layout,$(CHECK_STAGE),scan)
 
-eqcheck-final:
+equivalence-final:
 	$(call eqcheck_layout,6_final,final)
 
 # the placed layout as DEF, for sign-off's early run
