@@ -90,7 +90,8 @@ and one hclk edge sufficed, against the 16 and 8 that the integration notes
 require.
 
 The hand-off views were built and read back (``make handoff``), and
-``make eqcheck-final`` proved the routed netlist equal to the RTL with
+the routed-netlist equivalence target (now ``make equivalence-final``)
+proved the routed netlist equal to the RTL with
 scan_en held at 0.
 
 Tests after the run
