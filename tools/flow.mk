@@ -28,11 +28,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  LAYER_PARASITICS_FILE=$(PROJECT_ROOT)/tools/estimate_rules.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-floorplan-faults check-constraints \
   check-constraints-faults place-report placed-image equivalence equivalence-scan equivalence-final handoff \
-  clock-report clock-report-fault
+  clock-report clock-report-fault slack-correlation
 
 $(SYNTH_DIR)/files.f: $(DESIGN_JSON)
 	mkdir -p $(dir $@)
@@ -207,3 +208,13 @@ clock-report-fault:
 	cd $(FLOW_RESULTS) && ! CLOCK_CORNER=slow CLOCK_EDIT=$(PROJECT_ROOT)/tests/cases/clock_port_late.tcl \
 	  $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/scripts/report_clocks.tcl > $(FLOW_LOGS)/report_clocks.fault.log 2>&1
 	grep '^FAIL slow clk port registers' $(FLOW_LOGS)/report_clocks.fault.log
+
+# sign-off's worst 20 hold (FF) and setup (SS) endpoints as the flow's
+# estimates and extraction see them
+CORRELATION_TIMING ?= $(PROJECT_ROOT)/build/signoff/full/timing
+CORRELATION_RC     ?= $(PROJECT_ROOT)/tools/estimate_rules.tcl
+CORRELATION_OUT    ?= $(PROJECT_ROOT)/build/slack_correlation/$(FLOW_VARIANT)
+slack-correlation:
+	$(LAYPNR_ENV) LAYER_PARASITICS_FILE=$(CORRELATION_RC) SLACK_TIMER="$(LAYPNR) -threads $(NUM_CORES) -exit" \
+	  $(PYTHON) $(PROJECT_ROOT)/scripts/slack_correlation.py $(CORRELATION_TIMING) $(FLOW_RESULTS) \
+	  --out $(CORRELATION_OUT)
