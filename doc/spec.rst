@@ -362,9 +362,37 @@ At 4 lanes the column pass leaves a block over four beats, so L is at least
 26 and the total is at the limit of 1,900 cycles. The testbench's workload
 run measures 1,218 cycles at 8 lanes, with L = 26. Above 8 lanes phases A, C
 and F are limited by the 64-bit SRAM ports to 8 pixels a cycle. The built
-value is 8, which meets the budget with margin and is nearest the planned
-50,000 cells. The testbench measures the steady-state cycles a macroblock
+value is 8 because 4 lanes miss the cycle budget. The counts for 4 and 16
+lanes in the table are estimates from this formula, and neither was
+synthesized. The testbench measures the steady-state cycles a macroblock
 (FIGURE cycles_per_mb) and the worst L (FIGURE recon_gap_cycles).
+
+Size as built
+-------------
+
+The frozen RTL synthesizes to 81,358 cells, of which 25,138 are registers and
+252 are clock gates, beside the eight SRAM macros (run "frozen pass" in the
+run records, synthesis at SS). This is the design's size. It is over the
+planned 50,000 cells and under the 100,000-cell ceiling. Placement, scan,
+the clock tree and repair bring the routed block to about 101,500 cells.
+
+================== ========= =================================================
+unit               registers function
+================== ========= =================================================
+u_recon_path       5,104     reconstruction path and inverse transform
+u_rate_est         3,937     rate estimate and token-cost bank
+u_out_port         3,338     entropy-coder and frame-store ports
+u_y2_unit          3,126     serial Y2 unit
+u_intra_pred       1,738     intra predictor
+u_quant            1,656     quantizer lanes
+u_ahb_regs         1,229     register file and configuration shadow
+u_cost_acc         1,028     cost accumulator and decision
+u_ms_port          884       motion-search port
+u_mode_seq         819       sequencer
+SRAM wrappers      1,424     the eight macros' read and write registers
+u_fwd_xform        476       forward transform
+other              379       beat tags, top-level holding, reset synchronizer
+================== ========= =================================================
 
 The lane pipeline never stalls. The sequencer issues a beat only when every
 resource that the beat will reach is free at the cycle it reaches it, and the
