@@ -273,6 +273,36 @@ Figures that the testbench prints
 The sustained workload run prints ``FIGURE cycles_per_mb N``, the
 steady-state cycles between the first record beats of consecutive
 macroblocks on the entropy-coder port with every stream valid and every
-output ready, and ``FIGURE recon_gap_cycles N``, the longest reconstruction
-loop L of the run as PERF_RECON reports it. The testbench also holds
-PERF_MB to its own port measurement.
+output ready, and ``FIGURE recon_gap_cycles N``, the longest intra 4x4
+reconstruction loop L that the testbench measured in the run. The testbench
+also holds PERF_MB to its own port measurement.
+
+L is measured by a loop monitor that the RTL runs bind into the lane. It
+watches the beats where they enter the forward transform, together with the
+tag that travels beside each beat, and counts the cycles from the last
+candidate beat of a subblock (submode 9, second beat) to the first beat of
+the next subblock. That first beat must carry the predictor's output for
+submode 0 of the next subblock, requested two cycles before. Both ends of the
+loop are the same number of stages after the sequencer issues the beat, so
+the measurement and PERF_RECON count the same interval and must be equal,
+with no offset.
+
+========================== =====================================================
+check                      fails the run when
+========================== =====================================================
+loop bound                 any L exceeds the bound given in the specification,
+                           section Evaluation order and cycle budget
+loop count                 a frame that reaches FRAME_DONE shows other than 15
+                           loops for each macroblock
+PERF_RECON                 PERF_RECON, read after FRAME_DONE, differs from the
+                           worst L of that frame
+loop order                 a subblock begins without its prediction, or does
+                           not follow the subblock before it
+shared total adder         an accumulated item and the intra 4x4 total claim the
+                           cost accumulator's total adder in the same cycle
+========================== =====================================================
+
+The monitors reach signals inside the lane, which a flattened netlist does not
+have, so they are built into the RTL runs only. A build without them takes
+recon_gap_cycles from PERF_RECON, says so in its log, and still fails a frame
+whose PERF_RECON exceeds the bound.

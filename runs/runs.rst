@@ -31,3 +31,5 @@ Records
    closure
    first_full_pass
    frozen_pass
+   bench_monitors
+   hold_correlation
