@@ -167,10 +167,18 @@ $(FLOW_RESULTS)/md_lane.placed.def: $(FLOW_RESULTS)/3_place.odb
 
 # hand-off views of the final layout
 # Each Liberty view is written in a session of its own corner, since with both
-# corners loaded the fast model took the slow clock-to-output.
-HANDOFF_DIR  ?= $(PROJECT_ROOT)/build/handoff
-HANDOFF_WORK  = $(HANDOFF_DIR)/work
-HANDOFF_RUN   = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/handoff.tcl
+# corners loaded the fast model took the slow clock-to-output. laypnr's own
+# extraction came out about 10% above sign-off's in capacitance, so openroad
+# extracts the SPEF as sign-off does. The SDC of each mode is read back in a
+# plain sta session, which is what an integrator has.
+HANDOFF_DIR      ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK      = $(HANDOFF_DIR)/work
+HANDOFF_RUN       = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/handoff.tcl
+HANDOFF_OPENROAD  = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) \
+  -exit $(PROJECT_ROOT)/flow/handoff.tcl
+SIGNOFF_TIMING   ?= $(PROJECT_ROOT)/build/signoff/md_lane/timing
+HANDOFF_STA       = HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(LAYPNR_ENV) \
+  sta -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/handoff.tcl
 
 handoff:
 	$(call stage_from,6_final.odb)
@@ -180,7 +188,10 @@ handoff:
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/md_lane.gds
 	HANDOFF_STEP=views $(HANDOFF_RUN) > $(HANDOFF_WORK)/views.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/views.log; exit 1; }
-	grep -E '^(netlist|spef) ' $(HANDOFF_WORK)/views.log
+	grep -E '^netlist ' $(HANDOFF_WORK)/views.log
+	HANDOFF_STEP=spef $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/spef.log; exit 1; }
+	grep -E '^spef ' $(HANDOFF_WORK)/spef.log
 	for corner in slow fast; do \
 	  HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/liberty_$$corner.log; exit 1; }; \
@@ -192,7 +203,28 @@ handoff:
 	done
 	HANDOFF_STEP=compare $(HANDOFF_RUN) > $(HANDOFF_WORK)/compare.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|^Error' $(HANDOFF_WORK)/compare.log; exit $$status
+	for mode in func shift; do \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	  grep -E '^(reference|sdc) ' $(HANDOFF_WORK)/sdc_$$mode.log; \
+	done
+	for mode in func shift; do for corner in slow fast; do \
+	  HANDOFF_STEP=sdc_check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_STA) \
+	    > $(HANDOFF_WORK)/sdc_check_$$mode.$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE)|^Error' $(HANDOFF_WORK)/sdc_check_$$mode.$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done; done
 	ls -l $(HANDOFF_DIR)
+
+# the func SDC with one port's output delays dropped and one name misspelt
+.PHONY: handoff-fault
+handoff-fault:
+	test -f $(HANDOFF_DIR)/md_lane.func.sdc || { echo "md_lane.func.sdc is missing: make handoff first"; exit 1; }
+	awk -f $(PROJECT_ROOT)/tests/cases/handoff_sdc_gaps.awk $(HANDOFF_DIR)/md_lane.func.sdc > $(HANDOFF_WORK)/md_lane.func.gaps.sdc
+	! HANDOFF_STEP=sdc_check HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_WORK)/md_lane.func.gaps.sdc \
+	  $(HANDOFF_STA) > $(HANDOFF_WORK)/sdc_check_fault.log 2>&1
+	grep '^FAIL func slow unmatched' $(HANDOFF_WORK)/sdc_check_fault.log
+	grep '^FAIL func slow ports: .*output ec_last' $(HANDOFF_WORK)/sdc_check_fault.log
 
 # insertion delay, spread and port registers of both clock trees, one corner a session
 clock-report:
