@@ -88,14 +88,16 @@ layout:
 	$(MAKE) final
 
 signoff: layout
-	$(MAKE) handoff
 	$(MAKE) check-slvt check-slvt-fault check-floorplan CHECK_STAGE=3_place
 	$(MAKE) clock-report-fault clock-report
 	$(MAKE) scan-shift-fault
 	$(MAKE) scan-shift
 	$(MAKE) reset-four-state-fault
 	$(MAKE) reset-four-state
+	$(MAKE) equivalence-final
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) handoff SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane/timing
+	$(MAKE) handoff-fault
 
 # the README's picture of the routed layout
 picture:
