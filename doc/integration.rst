@@ -17,7 +17,7 @@ LEF            build/handoff/md_lane.lef                            ``make hando
 Liberty        build/handoff/md_lane_slow.lib, md_lane_fast.lib     ``make handoff``
 netlist        build/handoff/md_lane.v                              ``make handoff``
 SPEF           build/handoff/md_lane.spef                           ``make handoff``
-SDC            constraints/md_lane.sdc (SIGNOFF_MODE func or shift) committed
+SDC            build/handoff/md_lane.func.sdc, md_lane.shift.sdc    ``make handoff``
 ============== ==================================================== ==========================
 
 ``make handoff`` builds the views from the final layout of ``make layout``
@@ -26,8 +26,9 @@ constraints that the timing models were written from and the read-back
 figures stay in build/handoff/work.
 
 The GDS is the layout flow's final GDS. The SRAM macros have no layout in the
-kit, so the GDS places them by name without their cells, which the top's GDS
-has to supply.
+kit, so the GDS places the eight instances as references to empty cells of
+the macros' names (black boxes), whose layout the top's GDS has to supply.
+Timing of every path through a macro rests on its typical view only.
 
 The LEF is an abstract of the block at the size of its die. It covers M1 to M9
 over the whole block with obstructions, so the top routes nothing across it.
@@ -48,14 +49,77 @@ the block and do not appear in the models.
 
 The netlist has the cells of the layout without fill, decap and tap cells,
 and without supply connections. The SPEF is extracted from the final layout
-with the kit's extraction rules, as the layout flow's own final extraction
-is.
+with the kit's extraction rules and the kit's via resistances, as sign-off
+extracts it. The layout flow's own extraction reads about 10% more
+capacitance, which is why the hand-off does not use it.
 
 ``make handoff`` fails unless both Liberty views can be read back with the
 LEF in a fresh session, the LEF's size matches the die, every signal pin lies
 on its edge and layer and has a pin in the Liberty views, and every
 clock-to-output arc of the sampled ports is faster in the fast view than in
 the slow one.
+
+Hand-off SDC
+------------
+
+``make handoff`` writes one flat SDC for each mode, md_lane.func.sdc and
+md_lane.shift.sdc, from the project's constraints read on the final layout.
+Each holds the mode's clocks with propagated latency and uncertainty, the
+on-chip derates, the case analysis on ``scan_en`` and ``test_mode``, the
+board's driving cell and load, the port delays, and the reset and crossing
+exceptions with their reasons. Times are in picoseconds, the unit of the
+kit's Liberty, which must be read first.
+
+The port delays count from the mean clock arrival at the block's registers.
+They are given with ``-reference_pin`` on the clock pin of the register
+nearest that mean at both SS and FF, so they follow the clock tree at
+either corner. The files read in a plain OpenSTA session with md_lane.v,
+md_lane.spef and the kit's Liberty, and need nothing else. The driving-cell
+and load group stands for the board in the block's own sign-off, and a top
+that times the block against its real neighbours should leave it out.
+
+In mode func ``scan_en`` and ``test_mode`` are held at 0 and the scan ports
+keep a quarter-period bound. In mode shift both are held at 1, the clocks run
+at 100 MHz and every other port keeps its budget. With the kit's clock-gate
+views a plain timer loses the rising clock edge behind every clock gate while
+``scan_en`` is held high, so the shift paths of gated registers are untimed in
+such a session. Sign-off times them with those views' ``when`` conditions
+removed.
+
+``make handoff`` reads each file back at SS and FF and fails on any warning
+while it is read, on any port without a minimum and maximum delay, and on a
+worst functional port slack at SS more than 1 ps from sign-off's.
+
+Pins
+----
+
+============================================ ========= ===== =========== =====
+pins                                         direction edge  layer       clock
+============================================ ========= ===== =========== =====
+``ms_src_valid``, ``ms_src_data[63:0]``      in        west  M4 or M6    clk
+``ms_pred_valid``, ``ms_pred_data[63:0]``,   in        west  M4 or M6    clk
+``ms_pred_header``
+``ms_src_ready``, ``ms_pred_ready``          out       west  M4 or M6    clk
+``ec_valid``, ``ec_data``, ``ec_last``        out       east  M4          clk
+``ec_ready``                                 in        east  M4          clk
+``fs_valid``, ``fs_data[63:0]``, ``fs_last`` out       east  M4          clk
+``fs_ready``                                 in        east  M4          clk
+``clk``, ``hclk``                            in        north M5          own
+``rst_n``                                    in        north M5          none
+``hresetn``, ``ahb_hsel``, ``ahb_haddr``,    in        north M5          hclk
+``ahb_htrans``, ``ahb_hwrite``,
+``ahb_hsize``, ``ahb_hwdata``,
+``ahb_hready``
+``ahb_hreadyout``, ``ahb_hrdata[31:0]``,     out       north M5          hclk
+``ahb_hresp``, ``irq``
+``scan_en``, ``test_mode``                   in        south M5          none
+``scan_in[15:0]``                            in        south M5          clk
+``scan_out[15:0]``                           out       south M5          clk
+``VDD``, ``VSS``                             supply    top   M9 straps
+============================================ ========= ===== =========== =====
+
+Chain 15 of ``scan_in`` and ``scan_out`` is on ``hclk``. ``rst_n`` is
+asynchronous and enters through a two-flop synchronizer.
 
 Clocks and resets
 -----------------
@@ -82,8 +146,8 @@ frame-store ports, and 900 ps of the ``hclk`` period on the AHB-Lite port and
 ``irq``. Every output comes from a flop and every input goes to a flop near
 its pin.
 
-Inside the block the worst hold slack is +4.7 ps at FF and the worst setup
-slack +39.2 ps at SS (runs/frozen_pass.rst). Flat timing at a top can read
+Inside the block the worst hold slack is +7.6 ps at FF and the worst setup
+slack +23.4 ps at SS (run "closure pass" in runs/). Flat timing at a top can read
 hold inside a block a few picoseconds worse than the block alone, so the top
 should time the block flat with its SPEF before it signs off hold.
 

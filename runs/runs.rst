@@ -5,7 +5,7 @@ One row for each run that decided something. Setup timing is at SS with the
 flow's own estimate (placement) or sign-off's extraction (sign-off), and hold
 is the worst over the corners, in ps; area is the standard-cell area in um2
 without macros. Each run has a record of its own below. runs/signoff.csv holds
-the main figures of the frozen pass as the sign-off command wrote them with
+the main figures of the closure pass as the sign-off command wrote them with
 ``--record``; later runs are held to them within 2%.
 
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
@@ -20,6 +20,8 @@ frozen pass                 0f37fc8  sign-off 81,358 syn   +39.2    0     4.7   
                                               101,476 pl
 frozen pass, final tests    0f37fc8  PASS     81,358 syn   +39.2    0     4.7   0        0       17,139
                                               101,476 pl
+closure pass (lead7)        0f37fc8  PASS     81,358 syn   +23.4    0     7.6   0        0       16,944
+                                              99,471 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -33,3 +35,4 @@ Records
    frozen_pass
    bench_monitors
    hold_correlation
+   closure_pass

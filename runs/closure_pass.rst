@@ -1,0 +1,78 @@
+Closure pass
+============
+
+The frozen RTL (commit 0f37fc8) was laid out again by ``make layout`` with
+the flow's wire estimates taken from the kit's extraction rules (layout
+``lead7``, 4 threads, 3 minutes 37 seconds), and the whole sign-off command
+was run on it in the project's checkout with ``--record`` (default threads,
+32 minutes 37 seconds). The locked limits, now with the frozen outline as
+``die_area_um2``, were compared. The testbench ran with the loop monitor in
+the project's own runs, and sign-off's own build took recon_gap_cycles from
+PERF_RECON, as the interface specification describes.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 461 s
+    PASS  routing      6 of 6 items passed, 1118 s
+    PASS  mutants      2 of 2 items passed, 1468 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS md_lane: 28 passed; not applicable: frozen, antenna, rebuilt,
+      levels, faults, record
+
+The goals read ``bench_cycles_per_mb`` 1218 (at most 1900),
+``bench_recon_gap_cycles`` 26 (at most 32) and ``die_area_um2`` 34915 (at
+most 34915).
+
+======================================= ================== ============= =============
+figure                                  target             frozen pass   closure pass
+======================================= ================== ============= =============
+setup slack, func, SS / TT / FF (ps)    0 or more          39.2 / 129.7  23.4 / 121.6
+                                                           / 168.7       / 163.7
+hold slack, func, SS / TT / FF (ps)     0 or more          11.9 / 6.2    19.0 / 12.6
+                                                           / 4.7         / 7.6
+hold buffers inserted by the flow                          1,918         1,579
+clock skew, clk (ps)                                       25.3          22.7
+port registers from the mean (ps)       30                 11.4          7.5
+clock-pin slew at TT (ps)               60                 30.0          35.0
+static IR drop                          3% per rail        1.98%         1.98%
+power on the workload at TT (mW)                           67.2          66.7
+placed cells (no fill or taps)                             101,476       99,471
+SLVT share of the final netlist         at most 32%        7.2%          6.4%
+utilization after routing                                  65.1%         64.5%
+die area (um2)                          34,915             34,914.6      34,914.6
+router markers and DRC                  0                  0             0
+coverage, lines / branches              90%                99.7 / 98.9%  99.7 / 98.9%
+mutants, main / control                 85% / 70%          27/30, 18/20  27/30, 18/20
+======================================= ================== ============= =============
+
+Setup fell because the setup repair no longer works against an estimate
+that was 10 to 22 ps too pessimistic; the setup margin of the flow was not
+changed (runs/hold_correlation.rst).
+
+Own checks on the same layout
+-----------------------------
+
+::
+
+    PASS slvt_share_pct 6.4 (limit 32) of 99471 cells: L 93133, SL 6338
+    check_floorplan: 0 failed
+    PASS slow clk port registers 446, farthest -6.7 ps from the mean
+    PASS slow hclk port registers 632, farthest 9.6 ps from the mean
+    PASS fast clk port registers 446, farthest -6.9 ps from the mean
+    PASS fast hclk port registers 632, farthest -4.1 ps from the mean
+    PASS chain 0 clock clk length 1633: 66 bits checked, 0 mismatches
+    PASS chain 15 clock hclk length 636: 1063 bits checked, 0 mismatches
+
+All 16 chains passed the scan shift. The four-state reset simulation printed
+19 PASS lines and no FAIL, on the netlist and on the RTL, so no control
+output was unknown after reset. ``make equivalence-final`` proved the routed
+netlist equal to the RTL with scan_en held at 0 in 48 seconds.
+
+Each fault twin failed as it must: the SLVT share on tests/cases/slvt_heavy.v
+(75.0%), the clock report with one port register's clock delayed (84.5 ps
+from the mean), the scan shift with chain 7 one flop short (29 mismatches)
+and the four-state reset with ec_valid's reset tied off.
+
+Not run on this layout: the release rebuild from a clean checkout.
