@@ -75,4 +75,18 @@ Each fault twin failed as it must: the SLVT share on tests/cases/slvt_heavy.v
 from the mean), the scan shift with chain 7 one flop short (29 mismatches)
 and the four-state reset with ec_valid's reset tied off.
 
-Not run on this layout: the release rebuild from a clean checkout.
+The hand-off views were built from this layout and read back
+(``make handoff``, its SDC held to this run's timing folder). The LEF, the
+Liberty views and the SDC's read-back passed, but the SDC's port slack
+missed the 1 ps bound::
+
+    PASS func slow unmatched: no warning in md_lane.func.sdc
+    PASS func slow ports: 203 inputs and 249 outputs with delays, clocks clk hclk, held by case analysis scan_en test_mode
+    FAIL func slow input slack 43.58 ps, sign-off's 42.17 ps (ms_pred_valid to u_ms_port.pred_ready_q$_SDFF_PP0_/D)
+    FAIL func slow output slack 101.62 ps, sign-off's 103.04 ps (u_ms_port.pred_ready_q$_SDFF_PP0_/QN to ms_pred_ready)
+
+The hand-off SDC takes the register nearest the mean arrival of both corners
+together as its reference pin, while sign-off picks one per corner. On the
+frozen-pass layout this gave 0.79 ps, here 1.42 ps. The miss is listed in
+signoff/pending. Not run on this layout: the release rebuild from a clean
+checkout.
