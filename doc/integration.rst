@@ -72,8 +72,12 @@ kit's Liberty, which must be read first.
 
 The port delays count from the mean clock arrival at the block's registers.
 They are given with ``-reference_pin`` on the clock pin of the register
-nearest that mean at both SS and FF, so they follow the clock tree at
-either corner. The files read in a plain OpenSTA session with md_lane.v,
+nearest that mean at SS, the pin that sign-off picks at SS, so they follow
+the clock tree at either corner. Sign-off picks its pin again at each
+corner. On the closure-pass layout the SS pin of ``clk`` sits 1.9 ps before
+the mean at FF and that of ``hclk`` 2.2 ps after it, so at FF a port's slack
+under this SDC differs from sign-off's by that much (``make handoff``, closure
+pass). The files read in a plain OpenSTA session with md_lane.v,
 md_lane.spef and the kit's Liberty, and need nothing else. The driving-cell
 and load group stands for the board in the block's own sign-off, and a top
 that times the block against its real neighbours should leave it out.
@@ -87,8 +91,15 @@ such a session. Sign-off times them with those views' ``when`` conditions
 removed.
 
 ``make handoff`` reads each file back at SS and FF and fails on any warning
-while it is read, on any port without a minimum and maximum delay, and on a
-worst functional port slack at SS more than 1 ps from sign-off's.
+while it is read, on any port without a minimum and maximum delay, on a
+worst functional port slack at SS more than 1 ps from sign-off's, and on one
+at FF more than 1 ps from sign-off's once the reference pin's distance from
+the FF mean is allowed for. That distance is measured in the same session,
+with the helper that the project's constraints source. On the closure-pass
+layout the worst functional port slack at SS came out 43.01 ps on inputs and
+102.20 ps on outputs, against sign-off's 42.17 and 103.04 ps. A first version
+chose the reference pin on SS and FF together, and the check failed on it by
+1.41 and 1.42 ps.
 
 Pins
 ----

@@ -85,8 +85,22 @@ missed the 1 ps bound::
     FAIL func slow input slack 43.58 ps, sign-off's 42.17 ps (ms_pred_valid to u_ms_port.pred_ready_q$_SDFF_PP0_/D)
     FAIL func slow output slack 101.62 ps, sign-off's 103.04 ps (u_ms_port.pred_ready_q$_SDFF_PP0_/QN to ms_pred_ready)
 
-The hand-off SDC takes the register nearest the mean arrival of both corners
+The hand-off SDC took the register nearest the mean arrival of both corners
 together as its reference pin, while sign-off picks one per corner. On the
-frozen-pass layout this gave 0.79 ps, here 1.42 ps. The miss is listed in
-signoff/pending. Not run on this layout: the release rebuild from a clean
-checkout.
+frozen-pass layout this gave 0.79 ps, here 1.42 ps.
+
+The SDC step now picks the pin at SS alone, and the check at FF allows for
+that pin's distance from the FF mean, which it measures in the same session.
+``make handoff handoff-fault`` on this layout then passed, and the fault
+twin failed as it must::
+
+    PASS func slow input slack 43.01 ps, sign-off's 42.17 ps (ms_pred_valid to u_ms_port.pred_ready_q$_SDFF_PP0_/D)
+    PASS func slow output slack 102.20 ps, sign-off's 103.04 ps (u_ms_port.pred_ready_q$_SDFF_PP0_/QN to ms_pred_ready)
+    NOTE func fast reference clk u_out_port.ec_storage[2].entry_value[60]$_DFF_P_/CLK 140.24 ps, mean 142.10 ps
+    NOTE func fast reference hclk u_ahb_regs.staging[5][27]$_DFFE_PP_/CLK 77.17 ps, mean 74.95 ps
+    PASS func fast input slack 166.22 ps, sign-off's 163.71 ps and +1.87 ps for the reference pin (ms_pred_valid to u_ms_port.pred_ready_q$_SDFF_PP0_/D)
+    PASS func fast output slack 197.07 ps, sign-off's 199.58 ps and -1.87 ps for the reference pin (u_ms_port.pred_ready_q$_SDFF_PP0_/QN to ms_pred_ready)
+    FAIL func slow unmatched: 2 warnings: {Warning 366: md_lane.func.gaps.sdc line 39, port 'fs_redy' not found.} ...
+    FAIL func slow ports: 4 without a delay: {output ec_last -min} {output ec_last -max} {input fs_ready -min} {input fs_ready -max}
+
+Not run on this layout: the release rebuild from a clean checkout.
