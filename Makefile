@@ -5,7 +5,8 @@ SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
-  reset-four-state reset-four-state-fault layout picture signoff signoff-ci ci clean
+  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture signoff \
+  signoff-ci ci clean
 
 all: layout
 
@@ -78,6 +79,22 @@ reset-four-state-fault:
 	  > build/reset_four_state/fault.log
 	grep '^FAIL ec_valid ' build/reset_four_state/fault.log
 
+# surviving mutants proved equal to the RTL (runs/mutant_proofs.rst)
+MUTANT_PROOFS      := m099_loop_active m105_row_reset c105_intra_pred_row c105_rate_est_top
+MUTANT_PROOF_FAULTS := m099_fault_m095 m105_fault_m003 c105_fault_request_mode
+MUTANT_PROOFS_OPEN := m004_inv_xform m004_recon_gate m005_busy_level
+
+mutant-proofs:
+	$(PYTHON) formal/prove.py $(MUTANT_PROOFS)
+
+# the same checks on mutants that the bench catches: each must fail
+mutant-proofs-fault:
+	$(PYTHON) formal/prove.py $(MUTANT_PROOF_FAULTS)
+
+# the proofs that do not close; this target fails until they do
+mutant-proofs-open:
+	$(PYTHON) formal/prove.py $(MUTANT_PROOFS_OPEN)
+
 # every stage from a clean checkout, in order
 layout:
 	$(MAKE) synth
@@ -95,6 +112,8 @@ signoff: layout
 	$(MAKE) reset-four-state-fault
 	$(MAKE) reset-four-state
 	$(MAKE) equivalence-final
+	$(MAKE) mutant-proofs-fault
+	$(MAKE) mutant-proofs
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) handoff SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane/timing
 	$(MAKE) handoff-fault

@@ -36,3 +36,4 @@ Records
    bench_monitors
    hold_correlation
    closure_pass
+   mutant_proofs
