@@ -114,7 +114,7 @@ signoff: layout
 	$(MAKE) equivalence-final
 	$(MAKE) mutant-proofs-fault
 	$(MAKE) mutant-proofs
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --release
 	$(MAKE) handoff SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane/timing
 	$(MAKE) handoff-fault
 

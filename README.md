@@ -86,4 +86,4 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 | `make equivalence-final` | proves the routed netlist equal to the RTL, scan_en held at 0 |
 | `make slack-correlation` | sign-off's worst hold and setup endpoints under the flow's estimates (CORRELATION_TIMING names the sign-off run) |
 | `make picture` | the routed picture in doc/images from the final layout |
-| `make signoff` | rebuilds everything to GDS, builds the hand-off views and runs the project's own checks and the full sign-off |
+| `make signoff` | rebuilds everything to GDS, runs the project's own checks and mutant proofs, the full sign-off with the release bars (nothing may be open) and the hand-off views |
