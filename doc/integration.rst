@@ -29,6 +29,14 @@ The GDS is the layout flow's final GDS. The SRAM macros have no layout in the
 kit, so the GDS places the eight instances as references to empty cells of
 the macros' names (black boxes), whose layout the top's GDS has to supply.
 Timing of every path through a macro rests on its typical view only.
+``make handoff`` reads the GDS back against the LEF and the netlist
+(scripts/gds_readback.py): one top cell of the LEF's outline, a label of
+each LEF pin's name inside its shape on its layer, metal under every shape
+of each pin that the netlist connects, and no cell without layout but the
+three SRAM masters. Six inputs that nothing reads, ``ahb_haddr[1:0]``,
+``ahb_hsize[2:0]`` and ``ahb_htrans[0]``, have only their pin shape and label
+and no metal of their own (closure-pass layout); the top's wire to them, if
+any, makes the pin's metal.
 
 The LEF is an abstract of the block at the size of its die. It covers M1 to M9
 over the whole block with obstructions, so the top routes nothing across it.
