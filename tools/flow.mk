@@ -177,6 +177,8 @@ HANDOFF_RUN       = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/
 HANDOFF_OPENROAD  = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) \
   -exit $(PROJECT_ROOT)/flow/handoff.tcl
 SIGNOFF_TIMING   ?= $(PROJECT_ROOT)/build/signoff/md_lane/timing
+HANDOFF_LYT       = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_BLACK_BOXES = fakeram7_128x64 fakeram_256x64 fakeram7_64x256
 HANDOFF_STA       = HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(LAYPNR_ENV) \
   sta -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/handoff.tcl
 
@@ -189,6 +191,8 @@ handoff:
 	HANDOFF_STEP=views $(HANDOFF_RUN) > $(HANDOFF_WORK)/views.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/views.log; exit 1; }
 	grep -E '^netlist ' $(HANDOFF_WORK)/views.log
+	$(PYTHON) $(PROJECT_ROOT)/scripts/gds_readback.py $(HANDOFF_DIR)/md_lane.gds $(HANDOFF_DIR)/md_lane.lef \
+	  $(HANDOFF_LYT) $(HANDOFF_DIR)/md_lane.v $(addprefix --black-box ,$(HANDOFF_BLACK_BOXES))
 	HANDOFF_STEP=spef $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/spef.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/spef.log; exit 1; }
 	grep -E '^spef ' $(HANDOFF_WORK)/spef.log
@@ -216,9 +220,15 @@ handoff:
 	done; done
 	ls -l $(HANDOFF_DIR)
 
-# the func SDC with one port's output delays dropped and one name misspelt
+# the func SDC with one port's output delays dropped and one name misspelt,
+# and the LEF with pin ec_last renamed against the GDS
 .PHONY: handoff-fault
 handoff-fault:
+	test -f $(HANDOFF_DIR)/md_lane.lef || { echo "md_lane.lef is missing: make handoff first"; exit 1; }
+	awk -f $(PROJECT_ROOT)/tests/cases/lef_pin_renamed.awk $(HANDOFF_DIR)/md_lane.lef > $(HANDOFF_WORK)/md_lane.renamed.lef
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/gds_readback.py $(HANDOFF_DIR)/md_lane.gds $(HANDOFF_WORK)/md_lane.renamed.lef \
+	  $(HANDOFF_LYT) $(HANDOFF_DIR)/md_lane.v $(addprefix --black-box ,$(HANDOFF_BLACK_BOXES)) > $(HANDOFF_WORK)/gds_fault.log
+	grep '^FAIL labels: 1 of 458 LEF pins .*: ec_lst' $(HANDOFF_WORK)/gds_fault.log
 	test -f $(HANDOFF_DIR)/md_lane.func.sdc || { echo "md_lane.func.sdc is missing: make handoff first"; exit 1; }
 	awk -f $(PROJECT_ROOT)/tests/cases/handoff_sdc_gaps.awk $(HANDOFF_DIR)/md_lane.func.sdc > $(HANDOFF_WORK)/md_lane.func.gaps.sdc
 	! HANDOFF_STEP=sdc_check HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_WORK)/md_lane.func.gaps.sdc \
