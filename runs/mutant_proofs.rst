@@ -28,19 +28,19 @@ Results
 ====== ============================== =========================== ================ ======
 mutant change                         scope and method            result           time
 ====== ============================== =========================== ================ ======
-99     mode_seq.v:1204, loop_active   mode_seq, all ports,        proved           14 s
+99     mode_seq.v:1204, loop_active   mode_seq, all ports,        proved           15 s
        is not cleared at the next     four relational
        subblock                       invariants
-105    mode_seq.v:673, row_q resets   mode_seq, mb_row and mb_top proved           12 s
+105    mode_seq.v:673, row_q resets   mode_seq, mb_row and mb_top proved           16 s
        to 16                          where mb_begin is high,
                                       all other ports always;
                                       readers of mb_row and
-                                      mb_top                      proved           13 s, 44 s
-4      inv_xform.v:206, no reset term inv_xform, out_recon of     open (pdr        1218 s
+                                      mb_top                      proved           16 s, 71 s
+4      inv_xform.v:206, no reset term inv_xform, out_recon of     open (pdr        1223 s
        in the enable of phase gate 0  blocks that no reset        undecided)
-                                      meets; reconstruction path  open (pdr        643 s
+                                      meets; reconstruction path  open (pdr        648 s
                                                                   undecided)
-5      cfg_shadow.v:296, busy level   ahb_regs with cfg_shadow,   open, bounded    921 s
+5      cfg_shadow.v:296, busy level   ahb_regs with cfg_shadow,   open, bounded    934 s
        without the START check        two clocks, lane model      to 20 steps
 23     sram_256x64.v:39, read_done    not run                     open
        held high
@@ -167,13 +167,17 @@ names of both make targets)::
     m105_fault_m003              FAILED   expected FAILED   as expected        14 s
     c105_fault_request_mode      FAILED   expected FAILED   as expected        17 s
 
-The first run of the open proofs, on the same RTL, before the expectations
-were limited to PROVED or FAILED (m004_recon_gate was then entered as OPEN
-and m005_busy_level as BOUNDED; both now expect PROVED and fail)::
+``make mutant-proofs-open`` on the same RTL, which fails as it must while
+these proofs stay undecided (m005_busy_level ran again on its own, since the
+first attempt stopped when a cell model file was moved under it)::
 
-    m004_inv_xform               OPEN     expected PROVED   NOT AS EXPECTED  1218 s
-    m004_recon_gate              OPEN     expected OPEN     as expected       643 s
-    m005_busy_level              OPEN     expected BOUNDED  NOT AS EXPECTED   921 s
+    m004_inv_xform               OPEN     expected PROVED   NOT AS EXPECTED  1223 s
+    m004_recon_gate              OPEN     expected PROVED   NOT AS EXPECTED   648 s
+    m005_busy_level              OPEN     expected PROVED   NOT AS EXPECTED   934 s
+
+m005_busy_level's bmc3 again reached 20 of its 40 frames in 900 s
+(``No output asserted in 20 frames``). The first runs of these three scripts
+had given 1218, 643 and 921 s with the same results.
 
 The equivalence checker was tried first. It accepts word-level RTL only as
 the golden design, so the candidate was the synthesized mutant. At
