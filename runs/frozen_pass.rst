@@ -130,6 +130,11 @@ mode_seq.v:673, reset value  row_q is loaded at every START, and read only
 of row_q (control)           at the start of a macroblock
 ============================ ================================================
 
+After this run, sequential proofs on the same RTL showed the last two
+(mode_seq.v:1204 and mode_seq.v:673) equal to the RTL at md_lane's ports.
+The other three remain open and rest on the reading above
+(runs/mutant_proofs.rst).
+
 Rebuild from a clean checkout
 -----------------------------
 

@@ -24,7 +24,9 @@ share and the routed netlist's equivalence. The testbench measures the intra
 4x4 reconstruction loop itself and asserts that the cost accumulator's shared
 adder is never claimed twice. The frozen RTL synthesizes to 81,358 cells
 (25,138 registers), which is the design's size: over the plan's 50,000 and
-under the 100,000 ceiling. Five mutants survive (runs/frozen_pass.rst).
+under the 100,000 ceiling. Five mutants survive sign-off's draw: two of them
+are proved equal to the RTL at md_lane's ports, and three stay open
+(runs/mutant_proofs.rst).
 Release 1.0 from a clean rebuild has not been made yet.
 
 ## Targets and results
