@@ -22,6 +22,8 @@ frozen pass, final tests    0f37fc8  PASS     81,358 syn   +39.2    0     4.7   
                                               101,476 pl
 closure pass (lead7)        0f37fc8  PASS     81,358 syn   +23.4    0     7.6   0        0       16,944
                                               99,471 pl
+release 1.0                 0f37fc8  PASS     81,358 syn   +23.4    0     7.6   0        0       16,944
+                                              99,471 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -37,3 +39,4 @@ Records
    hold_correlation
    closure_pass
    mutant_proofs
+   release_1_0

@@ -10,32 +10,37 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![md_lane after routing (closure pass): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
 
-**Status: signed off.** The full sign-off run on the routed layout of the
-frozen RTL ended in SIGNOFF PASS in the project's checkout, with the locked
-limits compared and the frozen outline among its goals (run "closure pass"
-in runs/: 28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable). The RTL is frozen at commit 64eee32, with one change
-since (0f37fc8), which a failing scan shift simulation asked for. The die
-outline of 227.664 x 153.360 um (34,914.6 um2) is fixed from the frozen
-synthesis (doc/spec.rst, section Floorplan). The project's own checks pass
-on the same layout: scan shift through all 16 chains, the four-state reset
-simulation, the clock-tree report, the floorplan and scan targets, the SLVT
-share and the routed netlist's equivalence. The testbench measures the intra
-4x4 reconstruction loop itself and asserts that the cost accumulator's shared
-adder is never claimed twice. The frozen RTL synthesizes to 81,358 cells
-(25,138 registers), which is the design's size: over the plan's 50,000 and
-under the 100,000 ceiling. Five mutants survive sign-off's draw: two of them
-are proved equal to the RTL at md_lane's ports, and three stay open
-(runs/mutant_proofs.rst).
-Release 1.0 from a clean rebuild has not been made yet.
+**Status: release 1.0, signed off.** Release 1.0 is commit bafdcda. A fresh
+clone of it with an empty build folder ran `make signoff` in 69 minutes:
+synthesis and layout to GDS, the project's own checks with their fault
+twins, the mutant proofs, the full sign-off with the release bars and the
+locked limits compared, and the hand-off views. It ended in SIGNOFF PASS
+(29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable), record in runs/release_1_0.rst. The RTL is frozen at commit
+64eee32, with one change since (0f37fc8), which a failing scan shift
+simulation asked for. The die outline of 227.664 x 153.360 um (34,914.6 um2)
+is fixed from the frozen synthesis (doc/spec.rst, section Floorplan). The
+frozen RTL synthesizes to 81,358 cells (25,138 registers), which is the
+design's size: over the plan's 50,000 and under the 100,000 ceiling. Five
+mutants survive sign-off's draw: two of them are proved equal to the RTL at
+md_lane's ports, and three stay open (runs/mutant_proofs.rst).
 
-## Targets and results
+## Release 1.0
 
-Figures from the run "closure pass" in runs/: the RTL of commit 0f37fc8,
-synthesized, placed and routed by `make layout`, then judged by the full
-`signoff run` at SS, TT and FF with extracted parasitics and 5% OCV, which
-ended in SIGNOFF PASS. The SRAM macros have typical timing views only, so the
-figures of paths through them are estimates.
+| item | value |
+|---|---|
+| release commit | bafdcda |
+| run | "release 1.0" in runs/ (runs/release_1_0.rst): `make signoff` in a fresh clone, 2026-12-24, 69 min 35 s |
+| verdict | SIGNOFF PASS with `--release`, lock compared, 29 checks passed |
+| layout | the same netlist as the closure pass, byte for byte; the picture above is that layout |
+
+### Targets and results
+
+Figures from the run "release 1.0": the RTL of commit 0f37fc8, synthesized,
+placed and routed by `make layout`, then judged by the full `signoff run
+--release` at SS, TT and FF with extracted parasitics and 5% OCV. The SRAM
+macros have typical timing views only, so the figures of paths through them
+are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -46,6 +51,7 @@ figures of paths through them are estimates.
 | die outline, 3:2 at 54% starting utilization | 34,915 um2 (frozen) | 227.664 x 153.360 um, 34,914.6 um2 | met |
 | SLVT share | at most 32% of cells | 6.4% | met |
 | static IR drop | 3% per rail | 1.98% | met |
+| power at the bench workload | reported | 66.7 mW, 40.6 mW of it the SRAM macros' Liberty figures | reported |
 | port registers around the mean arrival | 30 ps | 7.5 ps (sign-off), 9.6 ps at SS (own report) | met |
 | routing | M1 to M7, no marker | 0 markers, sign-off routing 6 of 6 | met |
 | DRC and LVS | clean | clean | met |
@@ -56,7 +62,40 @@ figures of paths through them are estimates.
 | bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
 | mutants | 85% main draw, 70% control | 27 of 30 and 18 of 20 | met |
 
-Every open item is in signoff/pending with its figure and cause.
+### Hand-off views
+
+`make handoff` builds them from the final layout into build/handoff, and
+`make signoff` runs it after the sign-off run, whose timing folder it needs.
+None is committed; doc/integration.rst describes each.
+
+| view | file | read back by `make handoff` |
+|---|---|---|
+| GDS | md_lane.gds | top cell and outline, a label in every pin, metal under every connected pin, the three SRAM black boxes |
+| LEF | md_lane.lef | size and every pin's edge and layer |
+| Liberty, SS and FF | md_lane_slow.lib, md_lane_fast.lib | each written in a session of its own corner; pins against the LEF, arcs of ten ports, FF faster than SS |
+| netlist | md_lane.v | with the SPEF and each SDC in a plain timer |
+| SPEF | md_lane.spef | extracted with the kit's rules, as sign-off extracts |
+| SDC, modes func and shift | md_lane.func.sdc, md_lane.shift.sdc | no warning, every port constrained, func port slack within 1 ps of sign-off's at SS (and at FF once the reference pin's offset is allowed for) |
+
+To build them on a layout of one's own: `make layout`, then
+`signoff run signoff/md_lane.toml`, then `make handoff`.
+
+### What stays open
+
+- signoff/pending and tb/pending are empty.
+- Three surviving mutants are unproved (inv_xform.v:206, cfg_shadow.v:296,
+  sram_256x64.v:39); `make mutant-proofs-open` fails on the first two and
+  the third has no proof (runs/mutant_proofs.rst). Their proofs also leave
+  scan modes and the RTL's out-of-range reads (taken as 0) out.
+- Port slack of mode shift under the hand-off SDC is not compared, since a
+  plain timer loses the clock behind every clock gate while scan_en is high.
+- Six unread inputs (`ahb_haddr[1:0]`, `ahb_hsize[2:0]`, `ahb_htrans[0]`)
+  have only their pin shape in the GDS, no metal of their own.
+- The SRAM macros have typical timing views only, and their power is what
+  their Liberty states.
+- The cell count is over the plan's 50,000 (81,358 synthesized).
+- About 2.5 ps of hold estimate optimism remains between global and detailed
+  routes (runs/hold_correlation.rst).
 
 ## Documents
 
