@@ -82,7 +82,8 @@ To build them on a layout of one's own: `make layout`, then
 
 ### What stays open
 
-- signoff/pending and tb/pending are empty.
+- signoff/pending is empty, and no testbench item is pending (there is no
+  tb/pending).
 - Three surviving mutants are unproved (inv_xform.v:206, cfg_shadow.v:296,
   sram_256x64.v:39); `make mutant-proofs-open` fails on the first two and
   the third has no proof (runs/mutant_proofs.rst). Their proofs also leave
