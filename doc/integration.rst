@@ -103,7 +103,7 @@ while it is read, on any port without a minimum and maximum delay, on a
 worst functional port slack at SS more than 1 ps from sign-off's, and on one
 at FF more than 1 ps from sign-off's once the reference pin's distance from
 the FF mean is allowed for. That distance is measured in the same session,
-with the helper that the project's constraints source. On the closure-pass
+with the procedures that the project's constraints source. On the closure-pass
 layout the worst functional port slack at SS came out 43.01 ps on inputs and
 102.20 ps on outputs, against sign-off's 42.17 and 103.04 ps. A first version
 chose the reference pin on SS and FF together, and the check failed on it by

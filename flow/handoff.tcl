@@ -474,18 +474,18 @@ if {$step eq "sdc_check"} {
   # Sign-off picks the reference pin nearest the mean arrival at each corner;
   # the hand-off SDC has the one pin nearest it at SS. At another corner that
   # pin's distance d from the mean moves input slack by -d and output slack by
-  # +d, so there the comparison allows for d, measured here with the helper
-  # that the project SDC sources.
-  set helper ""
+  # +d, so there the comparison allows for d, measured here with the procedures
+  # of the file that the project SDC sources.
+  set procedures ""
   set in [open $project/constraints/md_lane.sdc]
-  regexp -line {^\s*source\s+(\S+)} [read $in] -> helper
+  regexp -line {^\s*source\s+(\S+)} [read $in] -> procedures
   close $in
-  if {![file readable $helper]} {
-    puts "FAIL $label reference: the project SDC's helper '$helper' cannot be read"
+  if {![file readable $procedures]} {
+    puts "FAIL $label reference: the file that the project SDC sources, '$procedures' cannot be read"
     exit 1
   }
   set ::clock_tree_built 1
-  source $helper
+  source $procedures
   set references $work/reference_$mode.txt
   if {![file readable $references]} {
     puts "FAIL $label reference: $references cannot be read"
