@@ -35,7 +35,7 @@ ahb_hsel                  in  1     hclk  slave select
 ahb_haddr                 in  12    hclk  byte address
 ahb_htrans                in  2     hclk  transfer type
 ahb_hwrite                in  1     hclk  write
-ahb_hsize                 in  3     hclk  transfer size, not decoded
+ahb_hsize                 in  3     hclk  transfer size; only word (2) is served
 ahb_hwdata                in  32    hclk  write data
 ahb_hready                in  1     hclk  bus ready
 ahb_hreadyout             out 1     hclk  slave ready
@@ -173,16 +173,33 @@ drops a beat.
 Register file
 -------------
 
-The register file is an AHB-Lite slave on ``hclk``. Every access is taken as
-a 32-bit word access to ``haddr[11:2]``, whatever ``hsize`` says. A transfer
-is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
-Reads complete with no wait state. Unmapped addresses read 0 and ignore
-writes, with an OKAY response.
+The register file is an AHB-Lite slave on ``hclk``. A transfer is taken when
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Only 32-bit word
+transfers to word addresses are served: ``hsize`` of 2 (word) and
+``haddr[1:0]`` of 0, to the word at ``haddr[11:2]``. Word reads complete with
+no wait state. Unmapped addresses read 0 and ignore word writes, with an OKAY
+response.
+
+Sub-word and misaligned transfers
+   A transfer that is taken with ``hsize`` other than 2, or with
+   ``haddr[1:0]`` other than 0, is refused with the two-cycle ERROR response
+   (``hreadyout`` low and ``hresp`` high, then both high), at every address,
+   mapped or not, for reads and writes alike. It changes nothing: no
+   register, staged rate word, START, IRQ_STATUS bit or pending state moves,
+   and it sets no interrupt. ``hrdata`` is not defined for software during a
+   refused read. AHB-Lite drives only the addressed byte lanes of ``hwdata``
+   in a byte or halfword write, so serving one as a word would fill the
+   register's other fields with whatever the idle lanes carry.
+
+   This rule came with revision 1 (ID bits 7 to 0 read 0x01). Revision 0
+   takes every transfer as a word transfer to ``haddr[11:2]``, whatever
+   ``hsize`` and ``haddr[1:0]`` say.
 
 ======= ============ ====== =====================================================
 address register     access fields
 ======= ============ ====== =====================================================
-0x000   ID           RO     0x4D440100
+0x000   ID           RO     bits 31 to 8 0x4D4401, bits 7 to 0 the revision: 0x00 in
+                            release 1.0, 0x01 from release 1.1 (ID reads 0x4D440101)
 0x004   CTRL         WO     bit 0 START: writing 1 starts a frame; reads 0
 0x008   STATUS       RO     bit 0 BUSY, bit 1 CORE_RESET, bit 2 ROW_PENDING,
                             bit 3 START_PENDING
@@ -265,6 +282,18 @@ rst_n in mid-traffic                                ready and valid drop at the 
                                                     or offered until the lane is idle again
 a source and a prediction beat in one cycle         both taken; the order is free
 IRQ_STATUS write 1 and a new event in one cycle     the event wins and the bit stays set
+sub-word or misaligned transfer while BUSY,         two-cycle ERROR response at once, with no
+START_PENDING or CORE_RESET, to any address         wait state; nothing changes, and neither
+                                                    TABLE_ERR nor START_ERR is set
+sub-word or misaligned transfer while ROW_PENDING   two-cycle ERROR response at once, with no
+                                                    wait state; nothing changes; the pending row
+                                                    is acknowledged as usual
+sub-word or misaligned transfer taken in the cycle  two-cycle ERROR response; the word write
+that completes a word write                         completes as usual
+sub-word or misaligned transfer while ``hresetn``   OKAY with no wait state, and nothing
+is low                                              changes, as for a word transfer then
+sub-word or misaligned transfer in the first cycle  two-cycle ERROR response, nothing changes
+after ``hresetn`` or ``rst_n`` is released
 =================================================== =============================================
 
 Figures that the testbench prints
