@@ -129,7 +129,7 @@ Netlist runs
 The monitors cannot be in design.json's bench list. The sign-off rules
 forbid a bench that reaches inside the design, and a bind into ``md_lane``
 and ``cost_acc`` does exactly that. A flattened netlist also has none of the
-signals. With the synthesized netlist of build/lead6/synth, the cell models
+signals. With the synthesized netlist of the frozen-pass layout, the cell models
 and the monitor file, the workload run in the simulator (through
 tools/netlist_sim.sh) reported the ``cost_acc`` bind as having no target,
 connected the ``md_lane`` bind to undriven nets, and failed::

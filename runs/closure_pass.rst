@@ -2,8 +2,8 @@ Closure pass
 ============
 
 The frozen RTL (commit 0f37fc8) was laid out again by ``make layout`` with
-the flow's wire estimates taken from the kit's extraction rules (layout
-``lead7``, 4 threads, 3 minutes 37 seconds), and the whole sign-off command
+the flow's wire estimates taken from the kit's extraction rules (the closure
+layout, 4 threads, 3 minutes 37 seconds), and the whole sign-off command
 was run on it in the project's checkout with ``--record`` (default threads,
 32 minutes 37 seconds). The locked limits, now with the frozen outline as
 ``die_area_um2``, were compared. The testbench ran with the loop monitor in

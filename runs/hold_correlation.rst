@@ -4,7 +4,7 @@ Hold correlation between the flow and sign-off
 The frozen pass read +4.7 ps worst hold at FF in sign-off, while the flow
 repairs hold to a 10 ps margin. ``make slack-correlation`` took sign-off's
 worst 20 hold endpoints at FF and worst 20 setup endpoints at SS from the
-frozen pass (layout ``lead6``) and timed each of them in the saved layout
+frozen pass (the frozen-pass layout) and timed each of them in the saved layout
 four ways. Only one thing changes from one column to the next.
 
 ======================= ======================================================
@@ -72,11 +72,11 @@ the estimate column moved to -0.7 to +4.5 ps (mean +1.5) for hold and to
 Result
 ------
 
-The layout was rebuilt with the fix (``lead7``, the RTL and synthesis of the
-frozen pass) and sign-off's slack group was run on it (``--only slack``).
+The layout was rebuilt with the fix (the closure layout, with the RTL and
+synthesis of the frozen pass) and sign-off's slack group was run on it (``--only slack``).
 
 =================================== ================ ================
-figure                              frozen pass      ``lead7``
+figure                              frozen pass      closure layout
 =================================== ================ ================
 hold at FF, sign-off                +4.7 ps          +7.6 ps
 setup at SS, sign-off               +39.2 ps         +23.4 ps

@@ -20,7 +20,7 @@ frozen pass                 0f37fc8  sign-off 81,358 syn   +39.2    0     4.7   
                                               101,476 pl
 frozen pass, final tests    0f37fc8  PASS     81,358 syn   +39.2    0     4.7   0        0       17,139
                                               101,476 pl
-closure pass (lead7)        0f37fc8  PASS     81,358 syn   +23.4    0     7.6   0        0       16,944
+closure pass                0f37fc8  PASS     81,358 syn   +23.4    0     7.6   0        0       16,944
                                               99,471 pl
 release 1.0                 0f37fc8  PASS     81,358 syn   +23.4    0     7.6   0        0       16,944
                                               99,471 pl
