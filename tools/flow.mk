@@ -165,6 +165,61 @@ $(FLOW_RESULTS)/md_lane.placed.def: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_RESULTS) && DEF_STAGE=3_place $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/write_def.log 2>&1
 	cp $(FLOW_RESULTS)/3_place.def $@
 
+# functional ECO on the final layout of FLOW_VARIANT main: the patches of
+# eco/ applied to a copy of the sources, that copy synthesized with the same
+# script, and its changed cones brought into the routed database
+ECO_DIR       ?= $(PROJECT_ROOT)/build/eco
+ECO_VARIANT   ?= eco1
+ECO_BASE       = $(FLOW_WORK)/results/asap7/md_lane/main
+ECO_RESULTS    = $(FLOW_WORK)/results/asap7/md_lane/$(ECO_VARIANT)
+ECO_LOGS       = $(FLOW_WORK)/logs/asap7/md_lane/$(ECO_VARIANT)
+ECO_REPORTS    = $(FLOW_WORK)/reports/asap7/md_lane/$(ECO_VARIANT)
+ECO_LIBS       = $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)
+
+.PHONY: eco-sources eco-synth eco-patch eco-stage eco
+eco-sources:
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cd $(PROJECT_ROOT) && cp -r rtl tb model tests $(ECO_DIR)/src/
+	for patch in $(PROJECT_ROOT)/eco/*.patch; do \
+	  patch -p1 -d $(ECO_DIR)/src --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+eco-synth: eco-sources
+	mkdir -p $(ECO_DIR)/synth
+	$(PYTHON) -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	  $(DESIGN_JSON) $(ECO_DIR)/src > $(ECO_DIR)/synth/files.f
+	NUM_CORES=$(NUM_CORES) gatesyn $(PROJECT_ROOT)/tools/synth.tcl $(ECO_DIR)/synth $(ECO_DIR)/synth/files.f \
+	  > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	cd $(PROJECT_ROOT) && sha256sum $$(cat $(ECO_DIR)/synth/files.f) > $(ECO_DIR)/synth/sources.sha256
+	cat $(ECO_DIR)/synth/summary.txt
+
+eco-patch:
+	$(call stage_from,6_final.v)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_patch.py $(ECO_BASE)/6_final.v $(ECO_DIR)/synth/md_lane.v \
+	  $(foreach lib,$(ECO_LIBS),--lib '$(lib)') --lib '$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib' \
+	  --prove-scope u_ahb_regs. --inserted 'scan_out*' --prefix $(ECO_VARIANT) --out $(ECO_DIR)/patch \
+	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	grep -E '^(endpoints|changed|round|cells)' $(ECO_DIR)/patch.log
+
+eco-stage:
+	$(call stage_from,6_final.odb)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	$(LAYPNR_ENV) ECO_BASE=$(ECO_BASE) FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	  ECO_PATCH=$(ECO_DIR)/patch/patch.tcl ECO_PREFIX=$(ECO_VARIANT) \
+	  LAYER_PARASITICS_FILE=$(PROJECT_ROOT)/tools/estimate_rules.tcl \
+	  FILL_CELLS='$(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))' \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	grep -E '^eco (cells|fillers|summary)|^(Error|\[ERROR)' $(ECO_LOGS)/eco.log
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_BASE)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	cp $(FLOW_WORK)/reports/asap7/md_lane/main/outline.txt $(ECO_REPORTS)/outline.txt
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco: eco-synth eco-patch eco-stage
+
 # hand-off views of the final layout
 # Each Liberty view is written in a session of its own corner, since with both
 # corners loaded the fast model took the slow clock-to-output. laypnr's own
