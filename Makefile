@@ -5,7 +5,7 @@ SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
-  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture signoff \
+  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture signoff signoff-base signoff-eco reset-four-state-eco \
   signoff-ci ci clean
 
 all: layout
@@ -57,7 +57,7 @@ check-slvt-fault:
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(SCAN_CHAINS) $(FLOW_RESULTS)/6_final.v --out build/scan_shift/final
+	$(PYTHON) scripts/scan_shift.py $(SCAN_CHAINS) $(FLOW_RESULTS)/6_final.v --out build/scan_shift/$(FLOW_VARIANT)
 
 # chain 7 one flop short, so its output arrives a shift early and inverted
 scan-shift-fault:
@@ -104,7 +104,12 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 
-signoff: layout
+# release 1.0, then its functional ECO
+signoff:
+	$(MAKE) signoff-base
+	$(MAKE) signoff-eco
+
+signoff-base: layout
 	$(MAKE) check-slvt check-slvt-fault check-floorplan CHECK_STAGE=3_place
 	$(MAKE) clock-report-fault clock-report
 	$(MAKE) scan-shift-fault
@@ -117,6 +122,32 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --release
 	$(MAKE) handoff SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane/timing
 	$(MAKE) handoff-fault
+
+# the ECO on the final layout of release 1.0, its own checks on the ECO
+# layout against the patched sources, and its sign-off
+ECO_SIGNOFF_CONFIG := signoff/md_lane_eco1.toml
+ECO_VARIANT        ?= eco1
+ECO_FLOW            = FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SYNTH           = SYNTH_DIR=$(CURDIR)/build/eco/synth FILE_LIST=$(CURDIR)/build/eco/synth/files.f
+
+signoff-eco:
+	$(MAKE) eco
+	$(MAKE) check-slvt check-slvt-fault $(ECO_FLOW)
+	$(MAKE) check-floorplan CHECK_STAGE=6_final $(ECO_FLOW)
+	$(MAKE) clock-report-fault clock-report $(ECO_FLOW)
+	$(MAKE) scan-shift-fault $(ECO_FLOW)
+	$(MAKE) scan-shift $(ECO_FLOW)
+	$(MAKE) reset-four-state-eco
+	$(MAKE) equivalence-final $(ECO_FLOW) $(ECO_SYNTH)
+	signoff run $(ECO_SIGNOFF_CONFIG) --release
+	$(MAKE) handoff $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT) \
+	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_eco1/timing
+	$(MAKE) handoff-fault $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT)
+
+reset-four-state-eco:
+	$(PYTHON) scripts/reset_four_state.py $(FLOW_WORK)/results/asap7/md_lane/$(ECO_VARIANT)/6_final.v \
+	  --out build/reset_four_state/$(ECO_VARIANT)
+	$(PYTHON) scripts/reset_four_state.py --rtl --sources build/eco/src --out build/reset_four_state/$(ECO_VARIANT)_rtl
 
 # the README's picture of the routed layout
 picture:

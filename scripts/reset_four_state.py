@@ -228,6 +228,7 @@ def main():
     parser.add_argument("--stdcell", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--macros", default=os.path.join(ROOT, "rtl", "models"))
+    parser.add_argument("--sources", default=ROOT, help="folder whose tb/sim_files.f names the RTL")
     parser.add_argument("--rst-cycles", type=int, default=16, help="clk edges that see rst_n low")
     parser.add_argument("--rst-offset", type=float, default=0.3, help="ns from that clk edge to the release")
     parser.add_argument("--hreset-cycles", type=int, default=8, help="hclk edges that see hresetn low")
@@ -266,7 +267,7 @@ def main():
     if os.path.exists(log_path):
         os.remove(log_path)
     command = [SIMULATE, log_path, "reset_four_state_tb", os.path.abspath(bench), *sources]
-    status = run(command, log_path, args.timeout, cwd=ROOT)
+    status = run(command, log_path, args.timeout, cwd=os.path.abspath(args.sources))
     seconds = time.monotonic() - start
     try:
         with open(log_path) as handle:
