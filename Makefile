@@ -5,7 +5,7 @@ SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
-  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture signoff signoff-base signoff-eco reset-four-state-eco \
+  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-eco \
   signoff-ci ci clean
 
 all: layout
@@ -153,6 +153,13 @@ reset-four-state-eco:
 picture:
 	$(MAKE) placed-image CHECK_STAGE=6_final
 	convert $(FLOW_REPORTS)/placed.png -resize 900x -colors 256 doc/images/md_lane_routed.png
+
+# the ECO's cells on the ECO layout
+eco-picture:
+	cd $(FLOW_WORK)/results/asap7/md_lane/$(ECO_VARIANT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_RESULTS=$$PWD ECO_PREFIX=$(ECO_VARIANT) IMAGE_FILE=$(FLOW_WORK)/reports/asap7/md_lane/$(ECO_VARIANT)/eco.png \
+	  openroad -gui -exit $(CURDIR)/flow/eco_image.tcl > $(FLOW_WORK)/logs/asap7/md_lane/$(ECO_VARIANT)/eco_image.log 2>&1
+	convert $(FLOW_WORK)/reports/asap7/md_lane/$(ECO_VARIANT)/eco.png -resize 900x -colors 256 doc/images/md_lane_eco1.png
 
 clean:
 	rm -rf build/*

@@ -116,6 +116,16 @@ proc eco_remove {instance} {
   odb::dbInst_destroy $inst
 }
 
+# input buffers for ports that had no loads, as the flow buffers every input
+set input_buffers {}
+proc eco_input_buffer {port} {
+  global block prefix input_buffers touched_nets
+  set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [get_nets $port] \
+    -buffer_name ${prefix}_input -net_name ${prefix}_input_net]
+  lappend input_buffers [get_full_name $buffer]
+  lappend touched_nets $port
+}
+
 source $::env(ECO_PATCH)
 
 # nets left with no pins at all
@@ -210,6 +220,21 @@ proc place_new_cells {names} {
   puts "eco placed [llength $names] cells, fillers removed $freed"
 }
 
+foreach name $input_buffers {
+  set inst [$block findInst $name]
+  set pin [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
+  set box [$pin getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend eco_nets [$net getName]
+    }
+  }
+  dict set new_places $name [list [$box xMin] [$box yMin]]
+}
+set eco_cells [concat $eco_cells $input_buffers]
 place_new_cells $eco_cells
 foreach name $eco_cells {
   set inst [$block findInst $name]

@@ -508,6 +508,23 @@ def main():
         if BALANCE <= ones <= WIDTH - BALANCE:
             by_signature.setdefault(value, net)
 
+    # An input port reaches logic through its input buffer. A port that had
+    # no loads gets a buffer of its own in the ECO stage.
+    unbuffered = set()
+
+    def port_net(port):
+        sinks = routed.loads.get(port, set())
+        if len(sinks) == 1:
+            instance, pin = next(iter(sinks))
+            cell, pins = routed.instances[instance]
+            library = cells.get(cell)
+            if library is not None and cell.startswith("BUF") and list(library.outputs) == ["Y"]:
+                return pins["Y"]
+        if sinks:
+            sys.exit("input port %s has loads but no single input buffer" % port)
+        unbuffered.add(port)
+        return port
+
     # rebuild the changed cones from the new netlist; every reuse of a routed
     # net is proved, and a refuted one is dropped before the next round
     refuted = set()
@@ -522,7 +539,7 @@ def main():
                 return net
             driver = synthesized.driver.get(net)
             if driver[0] == "<port>":
-                return net
+                return port_net(net)
             instance, pin = driver
             twin = routed.instances.get(instance)
             if twin is None or pin not in twin[1]:
@@ -648,6 +665,8 @@ def main():
             handle.write("eco_rewire {%s} %s {%s}\n" % (instance, pin, target))
         for instance in removed:
             handle.write("eco_remove {%s}\n" % instance)
+        for port in sorted(unbuffered):
+            handle.write("eco_input_buffer {%s}\n" % port)
     with open(os.path.join(args.out, "plan.txt"), "w") as handle:
         handle.write("changed_endpoints %d\ncells_added %d\ncells_removed %d\nnets_added %d\n"
                      % (len(rewired), len(added), len(removed), len(new_nets)))
@@ -657,7 +676,8 @@ def main():
             handle.write("add %s %s\n" % (name, cell))
         for instance in removed:
             handle.write("remove %s %s\n" % (instance, routed.instances[instance][0]))
-    print("cells added %d, removed %d, nets added %d" % (len(added), len(removed), len(new_nets)))
+    print("cells added %d, removed %d, nets added %d, input buffers %d"
+          % (len(added), len(removed), len(new_nets), len(unbuffered)))
 
 
 def plain_libraries(libs):

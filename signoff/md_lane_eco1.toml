@@ -149,12 +149,13 @@ except = ["_111051_", "_111075_", "_111097_", "_111098_", "_111099_", "_118280_"
   "_135690_", "_135708_", "_135709_", "_135712_", "_135713_", "_138942_"]
 reason = "the ECO replaces the fan-in cones of six ahb_regs registers, and these gates of the old cones drive nothing afterwards"
 
-# targets of the ECO, from its plan: 101 gates of the new cones, at most four
-# hold buffers in front of each of the six changed registers, and the 22 gates
+# targets of the ECO, from its plan: 101 gates of the new cones, an input
+# buffer for each of the five ports that had no loads, at most four hold
+# buffers in front of each of the six changed registers, and the 22 gates
 # swept out; no start cell moves or changes size
 [[goal]]
 figure = "cells_added"
-max = 125
+max = 130
 
 [[goal]]
 figure = "cells_removed"
