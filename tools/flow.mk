@@ -180,7 +180,7 @@ ECO_LIBS       = $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asa
 eco-sources:
 	rm -rf $(ECO_DIR)/src
 	mkdir -p $(ECO_DIR)/src
-	cd $(PROJECT_ROOT) && cp -r rtl tb model tests $(ECO_DIR)/src/
+	cd $(PROJECT_ROOT) && cp -r rtl tb model tests tools $(ECO_DIR)/src/
 	for patch in $(PROJECT_ROOT)/eco/*.patch; do \
 	  patch -p1 -d $(ECO_DIR)/src --no-backup-if-mismatch < $$patch || exit 1; \
 	done
