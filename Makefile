@@ -5,7 +5,7 @@ SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
-  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-eco \
+  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-eco eco-cases-check \
   signoff-ci ci clean
 
 all: layout
@@ -109,7 +109,10 @@ signoff:
 	$(MAKE) signoff-base
 	$(MAKE) signoff-eco
 
-signoff-base: layout
+signoff-base:
+	@date -u +'layout started %F %T'
+	$(MAKE) layout
+	@date -u +'layout ended %F %T'
 	$(MAKE) check-slvt check-slvt-fault check-floorplan CHECK_STAGE=3_place
 	$(MAKE) clock-report-fault clock-report
 	$(MAKE) scan-shift-fault
@@ -131,7 +134,10 @@ ECO_FLOW            = FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SYNTH           = SYNTH_DIR=$(CURDIR)/build/eco/synth FILE_LIST=$(CURDIR)/build/eco/synth/files.f
 
 signoff-eco:
+	@date -u +'eco started %F %T'
 	$(MAKE) eco
+	@date -u +'eco ended %F %T'
+	$(MAKE) eco-cases-check
 	$(MAKE) check-slvt check-slvt-fault $(ECO_FLOW)
 	$(MAKE) check-floorplan CHECK_STAGE=6_final $(ECO_FLOW)
 	$(MAKE) clock-report-fault clock-report $(ECO_FLOW)
@@ -143,6 +149,16 @@ signoff-eco:
 	$(MAKE) handoff $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_eco1/timing
 	$(MAKE) handoff-fault $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT)
+
+# the patched model's cases, the subword case among them, are the committed ones
+eco-cases-check:
+	rm -rf build/eco/cases_check
+	$(PYTHON) build/eco/src/model/test_model.py
+	$(PYTHON) build/eco/src/model/gen_cases.py --out build/eco/cases_check > /dev/null
+	for dir in build/eco/cases_check/*; do \
+	  diff -r $$dir tests/cases/$$(basename $$dir) > /dev/null \
+	    || { echo "tests/cases/$$(basename $$dir) differs from the patched model's output"; exit 1; }; \
+	done
 
 reset-four-state-eco:
 	$(PYTHON) scripts/reset_four_state.py $(FLOW_WORK)/results/asap7/md_lane/$(ECO_VARIANT)/6_final.v \

@@ -102,3 +102,47 @@ Second round
 |     |          | flops metastable.                   | core one cycle later, and no ready or    |                           |
 |     |          |                                     | valid is gated asynchronously.           |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+
+Revision 1 of the register file
+-------------------------------
+
+Release 1.1 refuses sub-word and misaligned AHB-Lite transfers. The cases
+below are those that the change answers or creates. Each is covered by the
+``subword`` run of the testbench as patched for the ECO.
+
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| id  | severity | failing case                        | fix                                      | covered by                |
++=====+==========+=====================================+==========================================+===========================+
+| E1  | serious  | A byte or halfword write to LAMBDA, | Sub-word and misaligned transfers get    | subword: each size and    |
+|     |          | a Q or a DQ register, or FRAME_SIZE | the two-cycle ERROR response and change  | offset to every           |
+|     |          | is taken as a word, so the idle     | nothing.                                 | configuration register,   |
+|     |          | byte lanes of hwdata fill the       |                                          | read back unchanged       |
+|     |          | register's other fields.            |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| E2  | serious  | A byte write of 0x01 to CTRL starts | A refused write to CTRL starts no frame  | subword: sub-word START,  |
+|     |          | a frame on whatever the other lanes | and sets no START_ERR.                   | then STATUS and irq       |
+|     |          | hold.                               |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| E3  | serious  | A byte write to IRQ_STATUS clears   | A refused write clears nothing.          | subword: sub-word writes  |
+|     |          | bits from idle lanes.               |                                          | of 1s to IRQ_STATUS with  |
+|     |          |                                     |                                          | every bit set             |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| E4  | serious  | A sub-word write to word 7 of a     | A refused write stages nothing and sends | subword: refused word 7,  |
+|     |          | rate row sends the row with an      | no row; a later word write of word 7     | then the row written by   |
+|     |          | idle-lane word.                     | sends the words that were written as     | words and checked in      |
+|     |          |                                     | words.                                   | u_rate's use              |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| E5  | minor    | A sub-word transfer while           | Refusal comes first, with no wait state, | subword: sub-word         |
+|     |          | ROW_PENDING or START_PENDING would  | and sets no interrupt bit; the pending   | transfers during          |
+|     |          | wait and then be taken, or while    | request goes on as usual.                | ROW_PENDING,              |
+|     |          | BUSY or CORE_RESET set TABLE_ERR or |                                          | START_PENDING and a frame |
+|     |          | START_ERR.                          |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| E6  | minor    | Software cannot tell the two        | ID bits 7 to 0 hold the revision, 0x01   | subword and bus: ID read  |
+|     |          | register-file revisions apart.      | from release 1.1.                        | as a word                 |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| E7  | minor    | A sub-word transfer in the first    | The refusal holds from that first cycle. | subword: sub-word         |
+|     |          | cycle after hresetn or rst_n ends   |                                          | transfers in the first    |
+|     |          | meets register state that is just   |                                          | cycle after each reset    |
+|     |          | leaving reset.                      |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
