@@ -108,7 +108,8 @@ Revision 1 of the register file
 
 Release 1.1 refuses sub-word and misaligned AHB-Lite transfers. The cases
 below are those that the change answers or creates. Each is covered by the
-``subword`` run of the testbench as patched for the ECO.
+``bus`` run of the testbench as patched for the ECO, whose second part
+(``subword`` below) starts after a power-on reset.
 
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
 | id  | severity | failing case                        | fix                                      | covered by                |
