@@ -21,7 +21,10 @@ SDC            build/handoff/md_lane.func.sdc, md_lane.shift.sdc    ``make hando
 ============== ==================================================== ==========================
 
 ``make handoff`` builds the views from the final layout of ``make layout``
-(``FLOW_WORK`` names another layout). None is committed. The logs, the
+(``FLOW_WORK`` names another layout, ``FLOW_VARIANT=eco1`` the ECO layout of
+release 1.1, and ``HANDOFF_DIR`` the folder). ``make signoff`` writes
+release 1.0's views to build/handoff and release 1.1's to
+build/handoff_eco1. None is committed. The logs, the
 constraints that the timing models were written from and the read-back
 figures stay in build/handoff/work.
 
@@ -33,10 +36,12 @@ Timing of every path through a macro rests on its typical view only.
 (scripts/gds_readback.py): one top cell of the LEF's outline, a label of
 each LEF pin's name inside its shape on its layer, metal under every shape
 of each pin that the netlist connects, and no cell without layout but the
-three SRAM masters. Six inputs that nothing reads, ``ahb_haddr[1:0]``,
-``ahb_hsize[2:0]`` and ``ahb_htrans[0]``, have only their pin shape and label
-and no metal of their own (closure-pass layout); the top's wire to them, if
-any, makes the pin's metal.
+three SRAM masters. Inputs that nothing reads have only their pin shape and
+label and no metal of their own; the top's wire to them, if any, makes the
+pin's metal. In release 1.0 these are ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``
+and ``ahb_htrans[0]``. Release 1.1 decodes ``ahb_hsize`` and
+``ahb_haddr[1:0]``, each through an input buffer, which leaves
+``ahb_htrans[0]`` alone.
 
 The LEF is an abstract of the block at the size of its die. It covers M1 to M9
 over the whole block with obstructions, so the top routes nothing across it.
@@ -51,8 +56,8 @@ Both use the SRAM macros' typical views, so the figures that pass through a
 macro are estimates. The models hold the clock trees' latency and the
 constraints' on-chip derates. The board's driving cells and loads of the SDC
 are left out of the models, so the top adds its own. Shift mode is not
-modelled, and ``scan_en``, ``test_mode``, ``ahb_hsize``, ``ahb_htrans[0]`` and
-``ahb_haddr[1:0]`` have no arcs. The clock-domain bounds of the SDC lie inside
+modelled, and ``scan_en``, ``test_mode`` and ``ahb_htrans[0]`` have no arcs,
+nor, in release 1.0, ``ahb_hsize`` and ``ahb_haddr[1:0]``. The clock-domain bounds of the SDC lie inside
 the block and do not appear in the models.
 
 The netlist has the cells of the layout without fill, decap and tap cells,
@@ -186,3 +191,9 @@ rate-table rows 0 to 48 through the rate-table window while STATUS.BUSY is
 clear and the core is out of reset, and writes CTRL.START. FRAME_DONE rises
 once the last macroblock's output has been accepted. After a core reset the
 rate tables must be loaded again, since a row in flight may be lost.
+
+Every register access must be a 32-bit word access to a word address. Release
+1.0 (ID 0x4D440100) takes a byte or halfword write as a word write, so the
+register's other fields get whatever the idle byte lanes carry. Release 1.1
+(ID 0x4D440101) refuses such transfers with ERROR and changes nothing.
+Software that has to run on both reads the ID's low byte.
