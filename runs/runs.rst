@@ -24,6 +24,8 @@ closure pass                0f37fc8  PASS     81,358 syn   +23.4    0     7.6   
                                               99,471 pl
 release 1.0                 0f37fc8  PASS     81,358 syn   +23.4    0     7.6   0        0       16,944
                                               99,471 pl
+ECO 1                       17f5b77  sign-off 81,339 syn   +23.4    0     7.6   0        0       16,951
+                                              99,558 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -40,3 +42,4 @@ Records
    closure_pass
    mutant_proofs
    release_1_0
+   eco1
