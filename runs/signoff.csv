@@ -14,3 +14,18 @@ md_lane,setup_slack_ns,0.023448
 md_lane,synth_cells,81358
 md_lane,timed_endpoints,103088
 md_lane,wire_length_um,616815
+md_lane_eco1,bench_cycles_per_mb,1218
+md_lane_eco1,bench_recon_gap_cycles,26
+md_lane_eco1,cell_area_um2,16951.1
+md_lane_eco1,core_area_um2,33287.2
+md_lane_eco1,die_area_um2,34914.6
+md_lane_eco1,excepted_endpoints,4970
+md_lane_eco1,exceptions,10
+md_lane_eco1,hold_slack_ns,0.007568
+md_lane_eco1,max_delays_ns,13
+md_lane_eco1,period_ns,1
+md_lane_eco1,power_mw,66.7182
+md_lane_eco1,setup_slack_ns,0.023448
+md_lane_eco1,synth_cells,81339
+md_lane_eco1,timed_endpoints,103088
+md_lane_eco1,wire_length_um,617728
