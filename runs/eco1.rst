@@ -43,7 +43,8 @@ function. Each such reuse was proved in Yosys. Twelve reuses that random
 simulation had proposed were refuted over four rounds and rebuilt instead,
 which left 101 new gates on 60 reused nets. A final proof holds the six
 patched cones equal to the new netlist's. The sweep of the old cones removes
-22 gates that drive nothing afterwards.
+22 gates that drive nothing afterwards. The change adds no flip-flop, so the
+scan chains and the clock tree stay those of release 1.0.
 
 The ECO stage
 -------------
@@ -138,6 +139,11 @@ patched bench ran its twelve runs on the patched RTL, sign-off's mutants
 (drawn on the patched design) and coverage passed, and the bus run fails on
 release 1.0's RTL. The hand-off views of the ECO layout were built and read
 back; only ``ahb_htrans[0]`` is left without metal.
+
+The main figures of the ECO layout were written to runs/signoff.csv by a
+``--record`` run of the ECO configuration with ``--only`` on the checks that
+give them, since the record check of the ECO's sign-off needs a row of its
+own.
 
 Not checked: endpoints outside ahb_regs were compared by random simulation
 alone before the patch, and rest on the equivalence proof of the whole
