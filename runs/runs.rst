@@ -26,6 +26,8 @@ release 1.0                 0f37fc8  PASS     81,358 syn   +23.4    0     7.6   
                                               99,471 pl
 ECO 1                       17f5b77  sign-off 81,339 syn   +23.4    0     7.6   0        0       16,951
                                               99,558 pl
+release 1.1                 17f5b77  PASS     81,339 syn   +23.4    0     7.6   0        0       16,951
+                                              99,558 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -43,3 +45,4 @@ Records
    mutant_proofs
    release_1_0
    eco1
+   release_1_1

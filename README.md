@@ -10,20 +10,109 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![md_lane after routing (closure pass): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit bafdcda. A fresh
-clone of it with an empty build folder ran `make signoff` in 69 minutes:
-synthesis and layout to GDS, the project's own checks with their fault
-twins, the mutant proofs, the full sign-off with the release bars and the
-locked limits compared, and the hand-off views. It ended in SIGNOFF PASS
-(29 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable), record in runs/release_1_0.rst. The RTL is frozen at commit
-64eee32, with one change since (0f37fc8), which a failing scan shift
-simulation asked for. The die outline of 227.664 x 153.360 um (34,914.6 um2)
-is fixed from the frozen synthesis (doc/spec.rst, section Floorplan). The
-frozen RTL synthesizes to 81,358 cells (25,138 registers), which is the
-design's size: over the plan's 50,000 and under the 100,000 ceiling. Five
-mutants survive sign-off's draw: two of them are proved equal to the RTL at
-md_lane's ports, and three stay open (runs/mutant_proofs.rst).
+**Status: release 1.1, signed off.** Release 1.1 is commit 0ab5d75. A
+fresh clone of it with an empty build folder ran `make signoff` in 119 minutes:
+release 1.0 rebuilt and signed off as before, then the functional ECO of
+release 1.1 on release 1.0's final database, its own checks and its
+sign-off, each ending in SIGNOFF PASS with the release bars (record in
+runs/release_1_1.rst). Release 1.1 differs from release 1.0 in the register
+file alone: sub-word and misaligned AHB-Lite transfers get the ERROR
+response and change nothing, and ID reads 0x4D440101. The RTL of release 1.0
+is frozen at commit 64eee32, with one change since (0f37fc8), which a failing
+scan shift simulation asked for; release 1.1 adds eco/rtl.patch to it. The
+die outline of 227.664 x 153.360 um (34,914.6 um2) is fixed from the frozen
+synthesis (doc/spec.rst, section Floorplan). The frozen RTL synthesizes to
+81,358 cells (25,138 registers), which is the design's size: over the plan's
+50,000 and under the 100,000 ceiling. Five mutants survive sign-off's draw in
+both releases: two of them are proved equal to the RTL at md_lane's ports,
+and three stay open (runs/mutant_proofs.rst).
+
+## Release 1.1
+
+| item | value |
+|---|---|
+| release commit | 0ab5d75 |
+| run | "release 1.1" in runs/ (runs/release_1_1.rst): `make signoff` in a fresh clone, 2026-12-25, 119 minutes |
+| verdict | SIGNOFF PASS with `--release` for release 1.0 (signoff/md_lane.toml) and for the ECO (signoff/md_lane_eco1.toml), lock compared, frozen passed |
+| layout | release 1.0's final layout with the ECO (runs/eco1.rst): 109 cells added, 22 removed, none moved or resized, 278 nets rerouted |
+
+![the ECO's cells highlighted near the north edge of the core](doc/images/md_lane_eco1.png)
+
+### What changed from release 1.0
+
+- A transfer taken with `ahb_hsize` other than word, or with `ahb_haddr[1:0]`
+  other than 0, gets the two-cycle ERROR response, and no register, staged
+  rate word, START, IRQ_STATUS bit or pending state moves
+  (doc/interface.rst, Register file and Requests that meet).
+- ID bits 7 to 0 are the revision: 0x00 in release 1.0, 0x01 in release 1.1.
+- The change is a patch (eco/rtl.patch, with eco/tb.patch and
+  eco/model.patch), applied by `make eco` to a copy under build/eco and laid
+  into release 1.0's routed database by a scripted ECO stage
+  (scripts/eco_patch.py, flow/eco.tcl). Six registers of ahb_regs changed.
+- `ahb_hsize` and `ahb_haddr[1:0]` are now read, each through an input
+  buffer, which leaves `ahb_htrans[0]` as the only unread input.
+
+### Targets and results of the ECO layout
+
+Figures from the run "release 1.1", signed off by `signoff run
+signoff/md_lane_eco1.toml --release` at SS, TT and FF with extracted
+parasitics and 5% OCV, against the same locked limits. Paths through the
+SRAM macros rest on their typical views and are estimates.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup +23.4 ps at SS, hold +7.6 ps at FF, func and shift | met |
+| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | met |
+| intra 4x4 reconstruction loop | at most 32 cycles | 26 | met |
+| standard cells | about 50,000 planned, 100,000 ceiling | 81,339 in the patched synthesis, 99,558 placed | over plan |
+| die outline | 34,915 um2 (frozen) | unchanged, 34,914.6 um2 | met |
+| ECO: cells added, removed, resized, moved | at most 130, 22, 0, 0 (the ECO's plan) | 109, 22, 0, 0 | met |
+| ECO: nets rerouted | at most 400 | 278 | met |
+| frozen: pins, pin order, outline, placement, clock tree | unchanged | unchanged (placement except the 22 removed gates) | met |
+| SLVT share | at most 32% of cells | 6.4% | met |
+| static IR drop | 3% per rail | 1.98% | met |
+| power at the bench workload | reported | 66.7 mW, 40.6 mW of it the SRAM macros' Liberty figures | reported |
+| routing, DRC and LVS | clean | clean | met |
+| clock-domain crossings | every one listed | 8 of 8 | met |
+| equivalence of the routed netlist to the patched RTL | proved | proved (scan_en held at 0), and sign-off's equiv against the patched synthesis | met |
+| scan shift | every chain | 16 of 16 chains | met |
+| control outputs after reset | none unknown | none unknown, netlist and patched RTL | met |
+| bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
+| mutants, drawn on the patched design | 85% main draw, 70% control | 27 of 30 and 18 of 20 | met |
+
+### How each release is built
+
+`make signoff` builds and signs off both, in order: `make signoff-base`
+(release 1.0: `make layout`, its own checks, the mutant proofs, `signoff run
+signoff/md_lane.toml --release`, hand-off views in build/handoff) and `make
+signoff-eco` (release 1.1: `make eco`, the patched model's cases, its own
+checks on the ECO layout, `signoff run signoff/md_lane_eco1.toml --release`,
+hand-off views in build/handoff_eco1). The release 1.0 netlist that this
+rebuilds is the release 1.0 run's, byte for byte (runs/release_1_1.rst).
+
+### What stays open
+
+- signoff/pending is empty, and no testbench item is pending (there is no
+  tb/pending).
+- Three surviving mutants are unproved (inv_xform.v:206, cfg_shadow.v:296,
+  sram_256x64.v:39), in both releases; `make mutant-proofs-open` fails on the
+  first two and the third has no proof (runs/mutant_proofs.rst). Their proofs
+  also leave scan modes and the RTL's out-of-range reads (taken as 0) out.
+  The mutant proofs ran on release 1.0's RTL, not on the patched copy.
+- Port slack of mode shift under the hand-off SDC is not compared, since a
+  plain timer loses the clock behind every clock gate while scan_en is high.
+- `ahb_htrans[0]` (and in release 1.0 also `ahb_haddr[1:0]` and
+  `ahb_hsize[2:0]`) has only its pin shape in the GDS, no metal of its own.
+- The SRAM macros have typical timing views only, and their power is what
+  their Liberty states.
+- The cell count is over the plan's 50,000.
+- About 2.5 ps of hold estimate optimism remains between global and detailed
+  routes (runs/hold_correlation.rst); the ECO's hold buffers were placed on
+  the same estimates, to the flow's 10 ps margin.
+- The ECO patch compares endpoints outside ahb_regs by random simulation
+  only; the proof of the whole routed netlist against the patched RTL covers
+  them. The testbench cannot see a refused write to rate-table word 6, and
+  sees one to word 7 only through ROW_PENDING.
 
 ## Release 1.0
 
@@ -120,7 +209,7 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 |---|---|
 | `bash .ci/run` | the landing checks; this is the project's test command |
 | `make cases` | rewrites tests/cases from the reference model |
-| `make bench` | runs the twelve testbench runs in the simulator |
+| `make bench` | runs the twelve testbench runs in the simulator (release 1.0; the patched bench is build/eco/src/tb/run_bench.sh) |
 | `make synth floorplan place cts route final` | the layout flow, each stage from the saved database of the one before |
 | `make layout` | every stage from synthesis to GDS, in order |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode of the final layout in build/handoff, read back and checked |
@@ -128,4 +217,6 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 | `make equivalence-final` | proves the routed netlist equal to the RTL, scan_en held at 0 |
 | `make slack-correlation` | sign-off's worst hold and setup endpoints under the flow's estimates (CORRELATION_TIMING names the sign-off run) |
 | `make picture` | the routed picture in doc/images from the final layout |
-| `make signoff` | rebuilds everything to GDS, runs the project's own checks and mutant proofs, the full sign-off with the release bars (nothing may be open) and the hand-off views |
+| `make eco` | applies eco/*.patch to a copy in build/eco/src, synthesizes it and runs the ECO on the final layout as FLOW_VARIANT eco1 |
+| `make eco-picture` | the ECO picture in doc/images, with the ECO's cells highlighted |
+| `make signoff` | rebuilds release 1.0 to GDS and then its ECO (release 1.1), and for each runs the project's own checks, the full sign-off with the release bars (nothing may be open) and the hand-off views; `signoff-base` and `signoff-eco` run one each |
