@@ -62,9 +62,9 @@ Own checks on the ECO layout, from the same run::
     PASS chain 15 clock hclk length 636: 1063 bits checked, 0 mismatches   (16 of 16 chains)
     PASS ahb_hresp (hclk): known from 0.320 ns to the end, 0 as its window opens   (netlist; every control output alike)
     PASS ahb_hresp (hclk): known from 0.300 ns to the end, 0 as its window opens   (patched RTL)
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
 
-Each fault twin failed as it must (SLVT share, clock report, scan shift,
+The routed netlist's equivalence to the patched RTL ended proved, exit 0,
+with scan_en held at 0. Each fault twin failed as it must (SLVT share, clock report, scan shift,
 four-state reset). Its sign-off::
 
     PASS  frozen       6 of 6 items passed, 707 s
