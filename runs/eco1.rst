@@ -69,7 +69,7 @@ Two faults were found and fixed on the way. The first ECO layout hung the new
 logic on the port nets ahead of the input buffers, and sign-off's electrical
 check failed ``port_buffers`` on 18 ports; the patch now takes each input
 port's buffered net. The first fill call named only the LVT fill cells and
-stopped at the SLVT rows (DPL-0050).
+stopped at the SLVT rows, which then found no filler cell.
 
 =========================== ==============================================
 step                        wall time
