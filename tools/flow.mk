@@ -14,13 +14,19 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/md_lane/$(FLOW_VARIANT)
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/md_lane/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/md_lane/$(FLOW_VARIANT)
 NETLIST       = $(SYNTH_DIR)/md_lane.v
+# a derivative's settings file and plan values (see the Makefile)
+FLOW_CONFIG   ?= $(PROJECT_ROOT)/flow/config.mk
+FLOW_PLAN     ?=
 
 # The platform sets DONT_USE_CELLS after the design's config, so it goes on
-# the command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN*
+# the command line, from the settings file where that names one. DFFHQx4 has
+# no scan twin.
+FLOW_DONT_USE = $(or $(shell sed -n 's/^export DONT_USE_CELLS *= *//p' $(FLOW_CONFIG)),\
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN*)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
+  MD_LANE_PLAN=$(FLOW_PLAN) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -31,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LAYER_PARASITICS_FILE=$(PROJECT_ROOT)/tools/estimate_rules.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan check-floorplan-faults check-constraints \
+.PHONY: synth netlist-in floorplan place cts route final ci-flow ci-flow-netlist check-floorplan check-floorplan-faults \
+  check-floorplan-plan-fault check-constraints \
   check-constraints-faults place-report placed-image equivalence equivalence-scan equivalence-final handoff \
   clock-report clock-report-fault slack-correlation
 
@@ -47,6 +54,12 @@ synth: $(FILE_LIST)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 	cd $(PROJECT_ROOT) && sha256sum $$(grep -v '^#' $(FILE_LIST)) > $(SYNTH_DIR)/sources.sha256
 	cat $(SYNTH_DIR)/summary.txt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) netlist-in
+
+# the synthesized netlist into the flow's first database
+netlist-in:
+	test -f $(NETLIST) || { echo "$(NETLIST) is missing: synthesize first"; exit 1; }
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp -p $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp -p $(PROJECT_ROOT)/constraints/md_lane.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
@@ -78,7 +91,7 @@ final:
 
 # checks and figures
 CHECK_STAGE ?= 3_place
-LAYPNR_ENV = PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+LAYPNR_ENV = PROJECT_ROOT=$(PROJECT_ROOT) MD_LANE_PLAN=$(FLOW_PLAN) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 LAYPNR_SCRIPT = $(LAYPNR_ENV) $(LAYPNR) -threads $(NUM_CORES) -exit
@@ -111,11 +124,28 @@ check-constraints-faults:
 	grep -q '^FAIL func unmatched' $(FLOW_LOGS)/check_constraints.faults.log
 	grep -q '^FAIL func check_setup' $(FLOW_LOGS)/check_constraints.faults.log
 
+# The check held to another plan's outline and starting utilization must
+# fail on both: the compact plan for release 1.0's layout, release 1.0's
+# plan (FAULT_PLAN empty) for the compact layout.
+FAULT_PLAN ?=
+check-floorplan-plan-fault:
+	! $(LAYPNR_ENV) MD_LANE_PLAN=$(FAULT_PLAN) CHECK_STAGE=$(CHECK_STAGE) $(LAYPNR) -exit \
+	  $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.plan_fault.log 2>&1
+	for name in start_utilization outline_size; do \
+	  grep "^FAIL $$name" $(FLOW_LOGS)/check_floorplan.plan_fault.log || { echo "missed: $$name"; exit 1; }; \
+	done
+
 # synthesis to global placement, then the checks
 ci-flow: synth floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-constraints check-floorplan CHECK_STAGE=3_3_place_gp
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-constraints-faults check-floorplan-faults CHECK_STAGE=3_3_place_gp
+
+# the same for a derivative whose netlist is already synthesized
+ci-flow-netlist: netlist-in floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-faults check-floorplan-plan-fault \
+	  CHECK_STAGE=3_3_place_gp
 
 place-report:
 	cd $(FLOW_RESULTS) && REPORT_STAGE=$(CHECK_STAGE) $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/report_place.tcl \
