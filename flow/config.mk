@@ -26,8 +26,6 @@ export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/layer_rc.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/outline.tcl
-# core width and height of the frozen RTL, in um
-export CORE_SIZE_FROZEN       = 223.344 149.040
 export POST_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO       = 1 1

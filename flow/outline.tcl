@@ -27,9 +27,9 @@ set core_area [expr {($cell_area + $macro_area) / $plan(utilization)}]
 set core_width [snap [expr {sqrt($core_area * $plan(aspect))}] $plan(grid_x)]
 set core_height [snap [expr {$core_width / $plan(aspect)}] $plan(grid_y)]
 
-# A frozen outline wins over the computed one once the RTL is frozen.
-if {[info exists ::env(CORE_SIZE_FROZEN)] && $::env(CORE_SIZE_FROZEN) ne ""} {
-  lassign $::env(CORE_SIZE_FROZEN) core_width core_height
+# A frozen outline wins over the computed one once it is chosen.
+if {[llength $plan(core_frozen)] == 2} {
+  lassign $plan(core_frozen) core_width core_height
 }
 
 set margin $plan(margin)

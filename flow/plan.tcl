@@ -6,6 +6,9 @@ set plan(aspect) 1.5
 set plan(grid_x) 0.432
 set plan(grid_y) 2.16
 set plan(margin) 2.16
+# Core width and height fixed at RTL freeze from the frozen synthesis, in um;
+# empty computes them from the utilization above.
+set plan(core_frozen) {223.344 149.040}
 
 # macros
 set plan(column) {u_pred u_src1 u_src0}
@@ -51,3 +54,9 @@ set plan(sync_stages) {stage1 stage2}
 
 # clock tree
 set plan(port_window_ps) 30.0
+
+# A derivative's settings file names its own plan values, which stand over
+# these ones (the compact derivative: flow/compact/plan.tcl).
+if {[info exists ::env(MD_LANE_PLAN)] && $::env(MD_LANE_PLAN) ne ""} {
+  source $::env(MD_LANE_PLAN)
+}

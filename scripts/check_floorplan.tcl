@@ -51,6 +51,10 @@ if {[file exists $outline_report]} {
 } else {
   verdict start_utilization 0 "no $outline_report"
 }
+set want_core $plan(core_frozen)
+verdict outline_size [expr {[llength $want_core] == 2 && abs($core_width - [lindex $want_core 0]) < 1e-3 &&
+                            abs($core_height - [lindex $want_core 1]) < 1e-3}] \
+  [format "core %.3f x %.3f um, the plan's %s" $core_width $core_height $want_core]
 verdict core_grid [expr {abs($core_lx / $plan(grid_x) - round($core_lx / $plan(grid_x))) < 1e-6 &&
                          abs($core_height / $plan(grid_y) - round($core_height / $plan(grid_y))) < 1e-6}] \
   "core corner or height off the 0.432/2.16 um grid"
