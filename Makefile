@@ -5,8 +5,8 @@ SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
-  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-eco eco-cases-check \
-  signoff-ci ci clean
+  reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
+  signoff-ci ci clean compact-layout signoff-compact ci-compact
 
 all: layout
 
@@ -40,8 +40,8 @@ lock:
 EARLY_STAGE ?= 3_3_place_gp
 early:
 	$(MAKE) def CHECK_STAGE=$(EARLY_STAGE)
-	rm -rf $(SIGNOFF_OUT)/early_$(EARLY_STAGE)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(EARLY_STAGE).def --out $(SIGNOFF_OUT)/early_$(EARLY_STAGE)
+	rm -rf $(SIGNOFF_OUT)/early_$(FLOW_VARIANT)_$(EARLY_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(EARLY_STAGE).def --out $(SIGNOFF_OUT)/early_$(FLOW_VARIANT)_$(EARLY_STAGE)
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
@@ -104,16 +104,18 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 
-# release 1.0, then its functional ECO
+# release 1.0, its functional ECO, and the compact derivative
 signoff:
 	$(MAKE) signoff-base
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-compact
 
 signoff-base:
 	@date -u +'layout started %F %T'
 	$(MAKE) layout
 	@date -u +'layout ended %F %T'
 	$(MAKE) check-slvt check-slvt-fault check-floorplan CHECK_STAGE=3_place
+	$(MAKE) check-floorplan-plan-fault CHECK_STAGE=3_place FAULT_PLAN=$(CURDIR)/flow/compact/plan.tcl
 	$(MAKE) clock-report-fault clock-report
 	$(MAKE) scan-shift-fault
 	$(MAKE) scan-shift
@@ -143,12 +145,53 @@ signoff-eco:
 	$(MAKE) clock-report-fault clock-report $(ECO_FLOW)
 	$(MAKE) scan-shift-fault $(ECO_FLOW)
 	$(MAKE) scan-shift $(ECO_FLOW)
-	$(MAKE) reset-four-state-eco
+	$(MAKE) reset-four-state-patched
 	$(MAKE) equivalence-final $(ECO_FLOW) $(ECO_SYNTH)
 	signoff run $(ECO_SIGNOFF_CONFIG) --release
 	$(MAKE) handoff $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_eco1/timing
 	$(MAKE) handoff-fault $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT)
+
+# The compact derivative: release 1.1's design, synthesized as the ECO's
+# sources are, laid out again by the full flow on a smaller outline, with its
+# own settings file and plan values (flow/compact/) and build folder.
+COMPACT_SIGNOFF_CONFIG := signoff/md_lane_compact.toml
+COMPACT_VARIANT        := compact
+COMPACT_FLOW            = FLOW_VARIANT=$(COMPACT_VARIANT) FLOW_CONFIG=$(CURDIR)/flow/compact/config.mk \
+  FLOW_PLAN=$(CURDIR)/flow/compact/plan.tcl $(ECO_SYNTH)
+
+compact-layout:
+	$(MAKE) eco-synth
+	$(MAKE) netlist-in $(COMPACT_FLOW)
+	$(MAKE) floorplan $(COMPACT_FLOW)
+	$(MAKE) place $(COMPACT_FLOW)
+	$(MAKE) cts $(COMPACT_FLOW)
+	$(MAKE) route $(COMPACT_FLOW)
+	$(MAKE) final $(COMPACT_FLOW)
+
+signoff-compact:
+	@date -u +'compact layout started %F %T'
+	$(MAKE) compact-layout
+	@date -u +'compact layout ended %F %T'
+	$(MAKE) check-slvt check-slvt-fault $(COMPACT_FLOW)
+	$(MAKE) check-floorplan check-floorplan-faults CHECK_STAGE=3_place $(COMPACT_FLOW)
+	$(MAKE) check-floorplan-plan-fault CHECK_STAGE=3_place FAULT_PLAN= $(COMPACT_FLOW)
+	$(MAKE) clock-report-fault clock-report $(COMPACT_FLOW)
+	$(MAKE) scan-shift-fault $(COMPACT_FLOW)
+	$(MAKE) scan-shift $(COMPACT_FLOW)
+	$(MAKE) reset-four-state-patched PATCHED_VARIANT=$(COMPACT_VARIANT)
+	$(MAKE) equivalence-final $(COMPACT_FLOW)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --release
+	$(MAKE) handoff $(COMPACT_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(COMPACT_VARIANT) \
+	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_compact/timing
+	$(MAKE) handoff-fault $(COMPACT_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(COMPACT_VARIANT)
+
+# the compact derivative through global placement, its floorplan checks and
+# its early sign-off
+ci-compact:
+	$(MAKE) eco-synth
+	$(MAKE) ci-flow-netlist $(COMPACT_FLOW)
+	$(MAKE) early $(COMPACT_FLOW) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG)
 
 # the patched model's cases, the subword case among them, are the committed ones
 eco-cases-check:
@@ -160,10 +203,12 @@ eco-cases-check:
 	    || { echo "tests/cases/$$(basename $$dir) differs from the patched model's output"; exit 1; }; \
 	done
 
-reset-four-state-eco:
-	$(PYTHON) scripts/reset_four_state.py $(FLOW_WORK)/results/asap7/md_lane/$(ECO_VARIANT)/6_final.v \
-	  --out build/reset_four_state/$(ECO_VARIANT)
-	$(PYTHON) scripts/reset_four_state.py --rtl --sources build/eco/src --out build/reset_four_state/$(ECO_VARIANT)_rtl
+# a layout of the patched sources (the ECO's or the compact derivative's)
+PATCHED_VARIANT ?= $(ECO_VARIANT)
+reset-four-state-patched:
+	$(PYTHON) scripts/reset_four_state.py $(FLOW_WORK)/results/asap7/md_lane/$(PATCHED_VARIANT)/6_final.v \
+	  --out build/reset_four_state/$(PATCHED_VARIANT)
+	$(PYTHON) scripts/reset_four_state.py --rtl --sources build/eco/src --out build/reset_four_state/$(PATCHED_VARIANT)_rtl
 
 # the README's picture of the routed layout
 picture:
