@@ -119,6 +119,13 @@ nets_rerouted       278      at most 400: about 200 nets of the patch, as many
                              again for neighbouring wires
 =================== ======== =======================================================
 
+Sign-off's nets_rerouted compares the start and final DEF files. In the two
+files that it read, 147 nets have changed wiring, 109 are new and 22 were
+removed with the swept gates, which is its 278. The ECO stage's own summary
+line (``nets rerouted 251``) counts only the nets that have wires in the final
+database and are new or have a different wire length, so it leaves out the
+removed nets and the few rewired at an unchanged length.
+
 .. image:: ../doc/images/md_lane_eco1.png
 
 The picture (``make eco-picture``) shows the north-west part of the core with

@@ -53,6 +53,13 @@ patch file line for line::
     cells added 101, removed 22, nets added 101, input buffers 5
     eco summary: cells added 109, removed 22, resized 0, moved 0, nets rerouted 251
 
+The stage's own count of 251 rerouted nets takes the nets that have wires in
+the final database and are new or have a different wire length. Sign-off's
+frozen figure of 278 (runs/eco1.rst) compares the start and final DEF files
+and also counts the 22 nets that went with the swept gates and the nets
+rewired at an unchanged length. In the two DEF files that sign-off read, 147
+nets have changed wiring, 109 are new and 22 are gone, which is 278.
+
 Own checks on the ECO layout, from the same run::
 
     PASS slvt_share_pct 6.4 (limit 32) of 99558 cells: L 93220, SL 6338
