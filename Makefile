@@ -6,7 +6,7 @@ PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
   reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
-  signoff-ci ci clean compact-layout signoff-compact ci-compact
+  signoff-ci ci clean compact-layout signoff-compact ci-compact congestion-picture
 
 all: layout
 
@@ -210,10 +210,25 @@ reset-four-state-patched:
 	  --out build/reset_four_state/$(PATCHED_VARIANT)
 	$(PYTHON) scripts/reset_four_state.py --rtl --sources build/eco/src --out build/reset_four_state/$(PATCHED_VARIANT)_rtl
 
-# the README's picture of the routed layout
+# the README's picture of the routed layout (the compact one: PICTURE=doc/images/md_lane_compact.png)
+PICTURE ?= doc/images/md_lane_routed.png
 picture:
 	$(MAKE) placed-image CHECK_STAGE=6_final
-	convert $(FLOW_REPORTS)/placed.png -resize 900x -colors 256 doc/images/md_lane_routed.png
+	convert $(FLOW_REPORTS)/placed.png -resize 900x -colors 256 $(PICTURE)
+
+# global-route congestion of a placed stage, drawn from the heat map's table
+congestion-picture:
+	$(MAKE) def CHECK_STAGE=$(CHECK_STAGE)
+	cd $(FLOW_WORK)/results/asap7/md_lane/$(FLOW_VARIANT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_RESULTS=$$PWD DEF_STAGE=$(CHECK_STAGE) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  HEATMAP_FILE=$(FLOW_WORK)/reports/asap7/md_lane/$(FLOW_VARIANT)/congestion_$(CHECK_STAGE).csv \
+	  openroad -threads $(NUM_CORES) -gui -exit $(CURDIR)/flow/congestion_image.tcl \
+	  > $(FLOW_WORK)/logs/asap7/md_lane/$(FLOW_VARIANT)/congestion_image.log 2>&1
+	$(PYTHON) scripts/heatmap_image.py $(FLOW_WORK)/reports/asap7/md_lane/$(FLOW_VARIANT)/congestion_$(CHECK_STAGE).csv \
+	  $(FLOW_WORK)/results/asap7/md_lane/$(FLOW_VARIANT)/$(CHECK_STAGE).def \
+	  $(FLOW_WORK)/reports/asap7/md_lane/$(FLOW_VARIANT)/congestion_$(CHECK_STAGE).ppm
+	convert $(FLOW_WORK)/reports/asap7/md_lane/$(FLOW_VARIANT)/congestion_$(CHECK_STAGE).ppm -resize 640x -colors 64 \
+	  doc/images/md_lane_$(FLOW_VARIANT)_congestion.png
 
 # the ECO's cells on the ECO layout
 eco-picture:
