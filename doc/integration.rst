@@ -104,15 +104,19 @@ such a session. Sign-off times them with those views' ``when`` conditions
 removed.
 
 ``make handoff`` reads each file back at SS and FF and fails on any warning
-while it is read, on any port without a minimum and maximum delay, on a
-worst functional port slack at SS more than 1 ps from sign-off's, and on one
-at FF more than 1 ps from sign-off's once the reference pin's distance from
-the FF mean is allowed for. That distance is measured in the same session,
-with the procedures that the project's constraints source. On the closure-pass
+while it is read, on any port without a minimum and maximum delay, and on a
+worst functional port slack at SS or FF more than 1 ps from sign-off's once
+the distance between the two reference pins is allowed for. Sign-off picks
+its own reference pin near the mean arrival at each corner, and two pins at
+one mean can differ in late arrival by the derates of their clock paths, so
+the check measures the late arrival at the file's pin and at sign-off's pin
+(read from sign-off's constraints) in the same session. On the closure-pass
 layout the worst functional port slack at SS came out 43.01 ps on inputs and
-102.20 ps on outputs, against sign-off's 42.17 and 103.04 ps. A first version
-chose the reference pin on SS and FF together, and the check failed on it by
-1.41 and 1.42 ps.
+102.20 ps on outputs, against sign-off's 42.17 and 103.04 ps, and the two
+pins were 0.84 ps apart. On the compact layout they were 1.13 ps apart, which
+a comparison at SS without that allowance failed. A first version chose the
+reference pin on SS and FF together, and the check failed on it by 1.41 and
+1.42 ps.
 
 Pins
 ----

@@ -22,6 +22,16 @@ proc read_corner {platform macros corner args} {
   }
 }
 
+# late arrival of a clock's rising edge at a pin, in ps
+proc late_clock_arrival {clock pin} {
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "handoff: cannot read the arrival at $pin: $text"
+  }
+  expr {$late - $rise}
+}
+
 proc um {value} {
   expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
@@ -471,21 +481,25 @@ if {$step eq "sdc_check"} {
   }
   close $in
 
-  # Sign-off picks the reference pin nearest the mean arrival at each corner;
-  # the hand-off SDC has the one pin nearest it at SS. At another corner that
-  # pin's distance d from the mean moves input slack by -d and output slack by
-  # +d, so there the comparison allows for d, measured here with the procedures
-  # of the file that the project SDC sources.
-  set procedures ""
-  set in [open $project/constraints/md_lane.sdc]
-  regexp -line {^\s*source\s+(\S+)} [read $in] -> procedures
-  close $in
-  if {![file readable $procedures]} {
-    puts "FAIL $label reference: the file that the project SDC sources, '$procedures' cannot be read"
+  # Sign-off picks its own reference pin near the mean arrival at each corner,
+  # and the hand-off SDC has the pin nearest the mean here at SS. Two pins at
+  # the same mean can differ in late arrival by the derates of their clock
+  # paths (1.1 ps on the compact layout, where sign-off's pin sits behind a
+  # clock gate). The distance d between the late arrivals of the two pins
+  # moves input slack by -d and output slack by +d, so the comparison allows
+  # for d, both measured in this session.
+  set effective $::env(SIGNOFF_TIMING)/$mode/$process/effective.sdc
+  if {![file readable $effective]} {
+    puts "FAIL $label reference: sign-off's $effective cannot be read"
     exit 1
   }
-  set ::clock_tree_built 1
-  source $procedures
+  set in [open $effective]
+  foreach line [split [read $in] \n] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      set signoff_pin($clock) $pin
+    }
+  }
+  close $in
   set references $work/reference_$mode.txt
   if {![file readable $references]} {
     puts "FAIL $label reference: $references cannot be read"
@@ -502,15 +516,15 @@ if {$step eq "sdc_check"} {
       set distance($clock) 0.0
       continue
     }
-    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "handoff: cannot read the arrival at $pin: $text"
+    if {![info exists signoff_pin($clock)]} {
+      puts "FAIL $label reference: no reference pin of $clock in sign-off's $effective"
+      exit 1
     }
-    set arrival [expr {($early + $late) / 2 - $rise}]
-    set mean [mean_clock_arrival $clock]
-    set distance($clock) [expr {$corner eq "slow" ? 0.0 : $arrival - $mean}]
-    puts [format "NOTE %s reference %s %s %.2f ps, mean %.2f ps" $label $clock $pin $arrival $mean]
+    set arrival [late_clock_arrival $clock $pin]
+    set theirs [late_clock_arrival $clock $signoff_pin($clock)]
+    set distance($clock) [expr {$arrival - $theirs}]
+    puts [format "NOTE %s reference %s %s late %.2f ps, sign-off's %s %.2f ps" $label $clock $pin $arrival \
+      $signoff_pin($clock) $theirs]
   }
   close $in
 
@@ -537,7 +551,7 @@ if {$step eq "sdc_check"} {
     }
     set shift [expr {($kind eq "input" ? -1 : 1) * $distance($clock)}]
     set text [format "%s %s slack %.2f ps, sign-off's %.2f ps" $label $kind $slack $reference]
-    if {$corner ne "slow" && $mode eq "func"} {
+    if {$mode eq "func"} {
       append text [format " and %+.2f ps for the reference pin" $shift]
     }
     append text " ($path)"
