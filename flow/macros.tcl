@@ -85,3 +85,21 @@ foreach {wrapper master} $plan(masters) {
   puts [format "macros: %-10s %-16s %-3s at %.3f %.3f" $wrapper $master [$macro($wrapper) getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# Partial placement blockages north of the edge SRAMs, where the compact
+# derivative's global route overflowed at the pin edge of u_edge_y1: from
+# just west of the first macro's pins to the last macro's east edge, up to
+# a depth above their tops, at a cap on cell density.
+foreach cap $plan(edge_density_caps) {
+  lassign $cap first last pin_strip depth density
+  set first_box [$macro($first) getBBox]
+  set last_box [$macro($last) getBBox]
+  set lx [expr {[$first_box xMin] - round($pin_strip * $dbu)}]
+  set ux [$last_box xMax]
+  set ly [$first_box yMin]
+  set uy [expr {max([$first_box yMax], [$last_box yMax]) + round($depth * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+  $blockage setMaxDensity $density
+  puts [format "macros: cell density at most %.0f%% in %.3f %.3f %.3f %.3f" $density \
+    [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] [expr {double($ux) / $dbu}] [expr {double($uy) / $dbu}]]
+}

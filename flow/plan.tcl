@@ -29,6 +29,9 @@ set plan(column_gap) 0.48
 set plan(column_channel) 22.0
 set plan(edge_channel) 15.5
 set plan(rate_clearance) 20.0
+# caps on cell density next to macros: first and last macro, strip west of
+# the first one's pins, depth above their tops (um), density (%)
+set plan(edge_density_caps) {}
 set plan(row_halo_x) 0.54
 set plan(row_halo_y) 0.54
 

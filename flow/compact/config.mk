@@ -7,6 +7,7 @@ export MD_LANE_PLAN           = $(PROJECT_ROOT)/flow/compact/plan.tcl
 
 # placement
 export PLACE_DENSITY          = 0.72
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/density_caps.tcl
 
 # Hold repair gets the delay cells (HB1xp67 to HB4xp67), which the platform's
 # *xp* pattern bars. At FF, HB4xp67 gives about 280 ps of delay per um2 of
