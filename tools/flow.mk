@@ -207,21 +207,34 @@ ECO_REPORTS    = $(FLOW_WORK)/reports/asap7/md_lane/$(ECO_VARIANT)
 ECO_LIBS       = $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)
 
 .PHONY: eco-sources eco-synth eco-patch eco-stage eco
+# The copy and its synthesis are redone only when the content of what they
+# are made from changes, so that layouts which read them can run meanwhile.
+ECO_INPUTS = cd $(PROJECT_ROOT) && find rtl tb model tests tools eco design.json -type f | LC_ALL=C sort | xargs sha256sum
+
 eco-sources:
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	cd $(PROJECT_ROOT) && cp -r rtl tb model tests tools $(ECO_DIR)/src/
-	for patch in $(PROJECT_ROOT)/eco/*.patch; do \
-	  patch -p1 -d $(ECO_DIR)/src --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	if $(ECO_INPUTS) | cmp -s - $(ECO_DIR)/src.inputs.sha256; then \
+	  echo "eco-sources: $(ECO_DIR)/src is up to date"; \
+	else \
+	  rm -rf $(ECO_DIR)/src $(ECO_DIR)/src.inputs.sha256 $(ECO_DIR)/synth.inputs.sha256 && mkdir -p $(ECO_DIR)/src && \
+	  (cd $(PROJECT_ROOT) && cp -r rtl tb model tests tools $(ECO_DIR)/src/) && \
+	  for patch in $(PROJECT_ROOT)/eco/*.patch; do \
+	    patch -p1 -d $(ECO_DIR)/src --no-backup-if-mismatch < $$patch || exit 1; \
+	  done && \
+	  $(ECO_INPUTS) > $(ECO_DIR)/src.inputs.sha256; \
+	fi
 
 eco-synth: eco-sources
-	mkdir -p $(ECO_DIR)/synth
-	$(PYTHON) -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-	  $(DESIGN_JSON) $(ECO_DIR)/src > $(ECO_DIR)/synth/files.f
-	NUM_CORES=$(NUM_CORES) gatesyn $(PROJECT_ROOT)/tools/synth.tcl $(ECO_DIR)/synth $(ECO_DIR)/synth/files.f \
-	  > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	cd $(PROJECT_ROOT) && sha256sum $$(cat $(ECO_DIR)/synth/files.f) > $(ECO_DIR)/synth/sources.sha256
+	if cmp -s $(ECO_DIR)/src.inputs.sha256 $(ECO_DIR)/synth.inputs.sha256 && test -f $(ECO_DIR)/synth/md_lane.v; then \
+	  echo "eco-synth: $(ECO_DIR)/synth is up to date"; \
+	else \
+	  mkdir -p $(ECO_DIR)/synth && \
+	  $(PYTHON) -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	    $(DESIGN_JSON) $(ECO_DIR)/src > $(ECO_DIR)/synth/files.f && \
+	  { NUM_CORES=$(NUM_CORES) gatesyn $(PROJECT_ROOT)/tools/synth.tcl $(ECO_DIR)/synth $(ECO_DIR)/synth/files.f \
+	    > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }; } && \
+	  (cd $(PROJECT_ROOT) && sha256sum $$(cat $(ECO_DIR)/synth/files.f) > $(ECO_DIR)/synth/sources.sha256) && \
+	  cp $(ECO_DIR)/src.inputs.sha256 $(ECO_DIR)/synth.inputs.sha256; \
+	fi
 	cat $(ECO_DIR)/synth/summary.txt
 
 eco-patch:
