@@ -60,12 +60,13 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_CHAINS) $(FLOW_RESULTS)/6_final.v --out build/scan_shift/$(FLOW_VARIANT)
 
 # chain 7 one flop short, so its output arrives a shift early and inverted
+SCAN_FAULT = build/scan_shift/$(FLOW_VARIANT)_fault
 scan-shift-fault:
 	mkdir -p build/scan_shift
-	awk -f tests/cases/scan_chain_short.awk $(SCAN_CHAINS) > build/scan_shift/chains_short.txt
-	! $(PYTHON) scripts/scan_shift.py build/scan_shift/chains_short.txt $(FLOW_RESULTS)/6_final.v --out build/scan_shift/fault \
-	  > build/scan_shift/fault.log
-	grep '^FAIL chain 7 clock' build/scan_shift/fault.log
+	awk -f tests/cases/scan_chain_short.awk $(SCAN_CHAINS) > $(SCAN_FAULT)_chains.txt
+	! $(PYTHON) scripts/scan_shift.py $(SCAN_FAULT)_chains.txt $(FLOW_RESULTS)/6_final.v --out $(SCAN_FAULT) \
+	  > $(SCAN_FAULT).log
+	grep '^FAIL chain 7 clock' $(SCAN_FAULT).log
 
 # every output from unknown state through both resets, on the final netlist and on the RTL
 reset-four-state:
@@ -104,11 +105,16 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 
-# release 1.0, its functional ECO, and the compact derivative
+# release 1.0, its functional ECO, and the compact derivative. The patched
+# synthesis comes first, so that release 1.0 and the compact derivative can
+# run side by side; the ECO then starts from release 1.0's final layout.
 signoff:
-	$(MAKE) signoff-base
+	$(MAKE) eco-synth
+	{ $(MAKE) signoff-compact > build/signoff_compact.log 2>&1; echo $$? > build/signoff_compact.status; } & \
+	  $(MAKE) signoff-base; base=$$?; wait; \
+	  echo "=== signoff-compact, run beside signoff-base"; cat build/signoff_compact.log; \
+	  test $$base -eq 0 && test "$$(cat build/signoff_compact.status)" = 0
 	$(MAKE) signoff-eco
-	$(MAKE) signoff-compact
 
 signoff-base:
 	@date -u +'layout started %F %T'
