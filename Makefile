@@ -6,7 +6,7 @@ PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
   reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
-  signoff-ci ci clean compact-layout signoff-compact ci-compact congestion-picture
+  signoff-ci ci clean compact-layout signoff-compact ci-compact compact-early congestion-picture
 
 all: layout
 
@@ -192,11 +192,14 @@ signoff-compact:
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_compact/timing
 	$(MAKE) handoff-fault $(COMPACT_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(COMPACT_VARIANT)
 
-# the compact derivative through global placement, its floorplan checks and
-# its early sign-off
+# the compact derivative through global placement with its floorplan checks;
+# its early sign-off (compact-early) takes about 7 minutes more, so CI leaves
+# it to the full sign-off of signoff-compact
 ci-compact:
 	$(MAKE) eco-synth
 	$(MAKE) ci-flow-netlist $(COMPACT_FLOW)
+
+compact-early:
 	$(MAKE) early $(COMPACT_FLOW) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG)
 
 # the patched model's cases, the subword case among them, are the committed ones

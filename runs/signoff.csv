@@ -14,6 +14,21 @@ md_lane,setup_slack_ns,0.023448
 md_lane,synth_cells,81358
 md_lane,timed_endpoints,103088
 md_lane,wire_length_um,616815
+md_lane_compact,bench_cycles_per_mb,1218
+md_lane_compact,bench_recon_gap_cycles,26
+md_lane_compact,cell_area_um2,16700.4
+md_lane_compact,core_area_um2,27923.6
+md_lane_compact,die_area_um2,29416.6
+md_lane_compact,excepted_endpoints,4970
+md_lane_compact,exceptions,10
+md_lane_compact,hold_slack_ns,0.008027
+md_lane_compact,max_delays_ns,13
+md_lane_compact,period_ns,1
+md_lane_compact,power_mw,66.6992
+md_lane_compact,setup_slack_ns,0.029981
+md_lane_compact,synth_cells,81339
+md_lane_compact,timed_endpoints,103088
+md_lane_compact,wire_length_um,583369
 md_lane_eco1,bench_cycles_per_mb,1218
 md_lane_eco1,bench_recon_gap_cycles,26
 md_lane_eco1,cell_area_um2,16951.1
