@@ -147,3 +147,35 @@ below are those that the change answers or creates. Each is covered by the
 |     |          | meets register state that is just   |                                          | cycle after each reset    |
 |     |          | leaving reset.                      |                                          |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+
+Compact derivative
+------------------
+
+The compact derivative lays release 1.1's design out again on a die of at
+most 29,700 um2. The plan for it was reviewed against its budgets, and the
+cases below are those that were found.
+
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| id  | severity | failing case                        | fix                                      | covered by                |
++=====+==========+=====================================+==========================================+===========================+
+| C1  | serious  | The floorplan check holds every     | The derivative has limits of its own     | sign-off goal             |
+|     |          | layout to 54% starting utilization, | with die_area_um2 at most 29,700 um2.    | die_area_um2 of           |
+|     |          | so the derivative fails it. Kept at | The floorplan check reads each layout's  | md_lane_compact; the      |
+|     |          | the released 34,915 um2 goal, a     | own plan values (outline size and        | floorplan check on both   |
+|     |          | 33,000 um2 die would pass.          | starting utilization) and fails when     | layouts, and its twin     |
+|     |          |                                     | held to the other plan's.                | with the plans swapped    |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| C2  | minor    | Power density was scaled by the die | The strap pitch is derived from the      | sign-off ir on the        |
+|     |          | area (18%), but the macros keep     | standard-cell region's rise (23% as      | compact layout, drop per  |
+|     |          | their area and power, so the        | built), which puts the drop near 2.4%    | rail in the record        |
+|     |          | standard-cell region's density      | at the released pitch, within 3%.        |                           |
+|     |          | rises by about 22%.                 |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| C3  | minor    | 29,700 um2 is 14.9% below           | The plan says about 15%, and the bound   | none needed               |
+|     |          | 34,914.6 um2, not 15%.              | stays 29,700 um2.                        |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| C4  | minor    | The 100,000-cell ceiling leaves 529 | No change: the ceiling counts            | sign-off size check of    |
+|     |          | cells over release 1.1's 99,471     | synthesized cells (81,339), not placed   | md_lane_compact           |
+|     |          | placed cells, and hold repair can   | ones.                                    |                           |
+|     |          | add more.                           |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+

@@ -560,6 +560,92 @@ and its height is the width over 1.5 (148.90 um), rounded to the 2.16 um row
 grid. Both grids are common multiples of the row, site and M4 and M5 track
 pitches, so macro corners and core edges land on tracks.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is release 1.1's design (the frozen RTL with the
+ECO's patch, synthesized by the same script) laid out again by the full flow
+on a smaller outline. Function, clocks, modes, ports and limits are those of
+release 1.1, and the die area is held to at most 29,700 um2. The flow scripts
+are release 1.0's. Its settings and plan values are in flow/compact/, and it
+is built under the flow variant ``compact``.
+
+Its outline follows from the patched synthesis in the same way as release
+1.0's, at 64% starting utilization, and is fixed from then on.
+
+================================= ========================= ====================
+quantity                          compact derivative        release 1.1
+================================= ========================= ====================
+standard-cell area (synthesis)    13,529.6 um2              13,529.6 um2
+macro area (LEF outlines)         4,425.3 um2               4,425.3 um2
+core area at 64%                  28,054.5 um2              (54%) 33,265.4 um2
+core width, on a 0.432 um grid    205.200 um                223.344 um
+core height, on a 2.16 um grid    136.080 um                149.040 um
+core                              27,923.6 um2 (64.30%)     33,287.2 um2
+die                               209.520 x 140.400 um      227.664 x 153.360 um
+die area                          29,416.6 um2              34,914.6 um2
+standard-cell region              23,498.3 um2              28,861.9 um2
+================================= ========================= ====================
+
+The width is the square root of 1.5 times the core area (205.14 um), rounded
+to the 0.432 um grid, and the height is the width over 1.5 (136.80 um),
+rounded down to the row grid. The die is 15.7% smaller than release 1.1's.
+At release 1.1's placed cell area (16,951 um2) the standard-cell region is
+72.1% full, against 58.7%, so cell density and the power drawn per unit of
+that region are 23% higher.
+
+The macro plan is release 1.0's and is placed by the same script. The
+column of u_pred, u_src1 and u_src0 stands flush west from the south and
+takes 86.2 um of the 136.1 um core height. The edge SRAMs stand flush south
+from x = 41.0 um to 139.4 um, and u_rate flush north at the centre
+(x = 88.1 um, 69.2 um east of the column), with 67.7 um between its south edge
+and the edge SRAMs for the lanes. The channels keep their widths.
+
+=========================== ========== ==========================================
+channel or halo             width      reason
+=========================== ========== ==========================================
+east of the column          22.2 um    interface and port flops, and about five
+                                       hold buffers for each SRAM input, which
+                                       the smaller die does not change
+between each edge pair      15.5 um    the two facing pin edges of a pair
+u_rate to the column        69.2 um    at least 20 um
+row halo round each macro   0.54 um    two rows, as in release 1.0
+=========================== ========== ==========================================
+
+The global-route estimate of the first compact placement, on these
+channels, found no congested gcell, and no gcell of the die was over 100%
+after routing. The global route's only overflow (45 to 72 tracks) lay
+within about 20 um of the pin edge of u_edge_y1 and above u_edge_y1 and
+u_edge_u, where the intra predictor and reconstruction path flops meet the
+edge SRAMs' pins. So the channels keep their widths, and global placement
+caps the cell density at 80% of its target in one box, from 4 um west of
+u_edge_y1 to the east edge of u_edge_u and from the core's south edge to
+20 um above the SRAMs. That took the overflow to none. The cap is removed
+after global placement, since the detailed placer takes a partial blockage
+as a hard one. The placement density is 0.72, a little above the 67.2% of
+the standard-cell region that the cells fill at global placement
+(runs/compact.rst).
+
+Pins keep their edges and layers. The 133 motion-search pins stand on the
+west edge at a mean pitch of 0.70 um (data on M6 over the column,
+handshakes on M4 above it), the 198 entropy-coder and frame-store pins on the
+east edge at 0.70 um on M4, the 91 AHB, interrupt, clock and reset pins on the
+north edge at 0.88 um on M5, and the 34 scan pins on the south edge.
+
+The power grid keeps its layers, widths and pitches (M5 and M6 straps at
+5.4 um, M7 at 21.6 um, M8 and M9 at 10.8 um). The static drop scales with
+the current per unit area of the standard-cell region, so at the released
+pitch release 1.1's 1.98% becomes about 1.98 x 1.23 = 2.4%, within the 3%
+limit. A tighter M5 and M6 pitch would take routing tracks from the layers
+that the denser placement needs, so the pitch stays, and the sign-off IR
+analysis of the compact layout measures the drop.
+
+Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+release 1.0 flow bars with every other fractional-drive cell. At the fast
+corner HB4xp67 gives about 280 ps of delay per um2 against 150 for BUFx2,
+and hold buffers, about 13,000 of them mostly on scan shift paths, are the
+largest area that the flow adds after scan insertion.
+
 RTL freeze
 ----------
 

@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Setup timing is at SS with the
 flow's own estimate (placement) or sign-off's extraction (sign-off), and hold
-is the worst over the corners, in ps; area is the standard-cell area in um2
-without macros. Each run has a record of its own below. runs/signoff.csv holds
+is the worst over the corners, in ps; overflow is the global route's total
+overflow in tracks; area is the standard-cell area in um2 without macros.
+The first compact layout's WNS and hold are the placement estimates, and its
+area is sign-off's. Each run has a record of its own below. runs/signoff.csv holds
 the main figures of the closure pass as the sign-off command wrote them with
 ``--record``; later runs are held to them within 2%.
 
@@ -28,6 +30,12 @@ ECO 1                       17f5b77  sign-off 81,339 syn   +23.4    0     7.6   
                                               99,558 pl
 release 1.1                 17f5b77  PASS     81,339 syn   +23.4    0     7.6   0        0       16,951
                                               99,558 pl
+compact, first layout       17f5b77  route    81,339 syn   -1.5     -2    6.1   45       0       16,992
+                                              99,545 pl
+compact, delay cells        17f5b77  sign-off 81,339 syn   +22.9    0     7.6   72       0       16,752
+                                              99,661 pl
+compact, density cap        17f5b77  PASS     81,339 syn   +30.0    0     8.0   0        0       16,700
+                                              99,516 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -46,3 +54,4 @@ Records
    release_1_0
    eco1
    release_1_1
+   compact

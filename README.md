@@ -164,7 +164,7 @@ None is committed; doc/integration.rst describes each.
 | Liberty, SS and FF | md_lane_slow.lib, md_lane_fast.lib | each written in a session of its own corner; pins against the LEF, arcs of ten ports, FF faster than SS |
 | netlist | md_lane.v | with the SPEF and each SDC in a plain timer |
 | SPEF | md_lane.spef | extracted with the kit's rules, as sign-off extracts |
-| SDC, modes func and shift | md_lane.func.sdc, md_lane.shift.sdc | no warning, every port constrained, func port slack within 1 ps of sign-off's at SS (and at FF once the reference pin's offset is allowed for) |
+| SDC, modes func and shift | md_lane.func.sdc, md_lane.shift.sdc | no warning, every port constrained, func port slack within 1 ps of sign-off's at SS and FF once the distance between the two reference pins is allowed for |
 
 To build them on a layout of one's own: `make layout`, then
 `signoff run signoff/md_lane.toml`, then `make handoff`.
