@@ -140,6 +140,8 @@ ci-flow: synth floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-constraints check-floorplan CHECK_STAGE=3_3_place_gp
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-constraints-faults check-floorplan-faults CHECK_STAGE=3_3_place_gp
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-plan-fault CHECK_STAGE=3_3_place_gp \
+	  FAULT_PLAN=$(PROJECT_ROOT)/flow/compact/plan.tcl
 
 # the same for a derivative whose netlist is already synthesized
 ci-flow-netlist: netlist-in floorplan
