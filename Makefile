@@ -105,16 +105,12 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 
-# release 1.0, its functional ECO, and the compact derivative. The patched
-# synthesis comes first, so that release 1.0 and the compact derivative can
-# run side by side; the ECO then starts from release 1.0's final layout.
+# release 1.0, its functional ECO, and the compact derivative, one after the
+# other: two sign-off runs side by side took more than the machine's 47 GB
 signoff:
-	$(MAKE) eco-synth
-	{ $(MAKE) signoff-compact > build/signoff_compact.log 2>&1; echo $$? > build/signoff_compact.status; } & \
-	  $(MAKE) signoff-base; base=$$?; wait; \
-	  echo "=== signoff-compact, run beside signoff-base"; cat build/signoff_compact.log; \
-	  test $$base -eq 0 && test "$$(cat build/signoff_compact.status)" = 0
+	$(MAKE) signoff-base
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-compact
 
 signoff-base:
 	@date -u +'layout started %F %T'
