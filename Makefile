@@ -105,12 +105,17 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 
-# release 1.0, its functional ECO, and the compact derivative, one after the
-# other: two sign-off runs side by side took more than the machine's 47 GB
+# Release 1.0 and then its ECO, and beside them the compact derivative (its
+# output in build/signoff_compact.log, printed after). Two sign-off runs side
+# by side took more than the machine's 47 GB, so each takes a lock.
+SIGNOFF_LOCK = flock $(CURDIR)/build/signoff.lock
+
 signoff:
-	$(MAKE) signoff-base
-	$(MAKE) signoff-eco
-	$(MAKE) signoff-compact
+	$(MAKE) eco-synth
+	{ $(MAKE) signoff-compact > build/signoff_compact.log 2>&1; echo $$? > build/signoff_compact.status; } & \
+	  { $(MAKE) signoff-base && $(MAKE) signoff-eco; }; status=$$?; wait; \
+	  echo "=== signoff-compact, run beside signoff-base and signoff-eco"; cat build/signoff_compact.log; \
+	  test $$status -eq 0 && test "$$(cat build/signoff_compact.status)" = 0
 
 signoff-base:
 	@date -u +'layout started %F %T'
@@ -126,7 +131,7 @@ signoff-base:
 	$(MAKE) equivalence-final
 	$(MAKE) mutant-proofs-fault
 	$(MAKE) mutant-proofs
-	signoff run $(SIGNOFF_CONFIG) --release
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --release
 	$(MAKE) handoff SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane/timing
 	$(MAKE) handoff-fault
 
@@ -149,7 +154,7 @@ signoff-eco:
 	$(MAKE) scan-shift $(ECO_FLOW)
 	$(MAKE) reset-four-state-patched
 	$(MAKE) equivalence-final $(ECO_FLOW) $(ECO_SYNTH)
-	signoff run $(ECO_SIGNOFF_CONFIG) --release
+	$(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --release
 	$(MAKE) handoff $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_eco1/timing
 	$(MAKE) handoff-fault $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT)
@@ -183,7 +188,7 @@ signoff-compact:
 	$(MAKE) scan-shift $(COMPACT_FLOW)
 	$(MAKE) reset-four-state-patched PATCHED_VARIANT=$(COMPACT_VARIANT)
 	$(MAKE) equivalence-final $(COMPACT_FLOW)
-	signoff run $(COMPACT_SIGNOFF_CONFIG) --release
+	$(SIGNOFF_LOCK) signoff run $(COMPACT_SIGNOFF_CONFIG) --release
 	$(MAKE) handoff $(COMPACT_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(COMPACT_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_compact/timing
 	$(MAKE) handoff-fault $(COMPACT_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(COMPACT_VARIANT)
