@@ -113,8 +113,8 @@ the check measures the late arrival at the file's pin and at sign-off's pin
 (read from sign-off's constraints) in the same session. On the closure-pass
 layout the worst functional port slack at SS came out 43.01 ps on inputs and
 102.20 ps on outputs, against sign-off's 42.17 and 103.04 ps, and the two
-pins were 0.84 ps apart. On the compact layout they were 1.13 ps apart, which
-a comparison at SS without that allowance failed. A first version chose the
+pins were 0.84 ps apart. On the compact layouts they were 1.13 and 1.70 ps
+apart, which a comparison at SS without that allowance failed. A first version chose the
 reference pin on SS and FF together, and the check failed on it by 1.41 and
 1.42 ps.
 
