@@ -36,6 +36,8 @@ compact, delay cells        17f5b77  sign-off 81,339 syn   +22.9    0     7.6   
                                               99,661 pl
 compact, density cap        17f5b77  PASS     81,339 syn   +30.0    0     8.0   0        0       16,700
                                               99,516 pl
+release 1.2                 17f5b77  PASS     81,339 syn   +30.0    0     8.0   0        0       16,700
+                                              99,516 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -55,3 +57,4 @@ Records
    eco1
    release_1_1
    compact
+   release_1_2

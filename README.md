@@ -10,22 +10,128 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![md_lane after routing (closure pass): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is commit 0ab5d75. A
-fresh clone of it with an empty build folder ran `make signoff` in 119 minutes:
-release 1.0 rebuilt and signed off as before, then the functional ECO of
-release 1.1 on release 1.0's final database, its own checks and its
-sign-off, each ending in SIGNOFF PASS with the release bars (record in
-runs/release_1_1.rst). Release 1.1 differs from release 1.0 in the register
-file alone: sub-word and misaligned AHB-Lite transfers get the ERROR
-response and change nothing, and ID reads 0x4D440101. The RTL of release 1.0
-is frozen at commit 64eee32, with one change since (0f37fc8), which a failing
-scan shift simulation asked for; release 1.1 adds eco/rtl.patch to it. The
-die outline of 227.664 x 153.360 um (34,914.6 um2) is fixed from the frozen
-synthesis (doc/spec.rst, section Floorplan). The frozen RTL synthesizes to
-81,358 cells (25,138 registers), which is the design's size: over the plan's
-50,000 and under the 100,000 ceiling. Five mutants survive sign-off's draw in
-both releases: two of them are proved equal to the RTL at md_lane's ports,
-and three stay open (runs/mutant_proofs.rst).
+**Status: release 1.2, signed off.** Release 1.2 is commit 4b545fa. A
+fresh clone of it with an empty build folder ran `make signoff` in
+154 minutes and ended in SIGNOFF PASS with the release bars for all
+three configurations: release 1.0 rebuilt as before, the functional ECO of
+release 1.1 on release 1.0's final database, and the compact derivative
+(record in runs/release_1_2.rst). The compact derivative is release 1.1's
+design laid out again on a die of 29,416.6 um2, 15.7% below the 34,914.6 um2
+of releases 1.0 and 1.1, with the same RTL, function, clocks, ports and
+limits. Release 1.1 differs from release 1.0 in the register file alone:
+sub-word and misaligned AHB-Lite transfers get the ERROR response and change
+nothing, and ID reads 0x4D440101. The RTL of release 1.0 is frozen at commit
+64eee32, with one change since (0f37fc8), which a failing scan shift
+simulation asked for; release 1.1 adds eco/rtl.patch to it. The outline of
+releases 1.0 and 1.1 is fixed from the frozen synthesis and that of the
+compact derivative from the patched synthesis (doc/spec.rst, section
+Floorplan). The frozen RTL synthesizes to 81,358 cells (25,138 registers),
+which is the design's size: over the plan's 50,000 and under the 100,000
+ceiling. Five mutants survive sign-off's draw in every release: two of them
+are proved equal to the RTL at md_lane's ports, and three stay open
+(runs/mutant_proofs.rst).
+
+## Release 1.2: the compact derivative
+
+| item | value |
+|---|---|
+| release commit | 4b545fa |
+| run | "release 1.2" in runs/ (runs/release_1_2.rst): `make signoff` in a fresh clone, 2026-12-25, 154 minutes (08:58:38 to 11:32:33 UTC) |
+| verdict | SIGNOFF PASS with `--release` for release 1.0 (signoff/md_lane.toml), the ECO (signoff/md_lane_eco1.toml) and the compact derivative (signoff/md_lane_compact.toml), lock compared |
+| layout | release 1.1's patched synthesis laid out again by the full flow with the settings and plan values of flow/compact/ (runs/compact.rst) |
+| area saved | 5,498 um2 of die a lane (15.7%), 10,996 um2 for the two lanes of an SoC |
+
+![the compact layout after routing: the same macro plan on a 209.520 x 140.400 um die](doc/images/md_lane_compact.png)
+
+### What changed from release 1.1
+
+Only the outline and the floorplan. The netlist is release 1.1's patched
+synthesis (81,339 cells), and the flow scripts are release 1.0's.
+
+- The core is 205.200 x 136.080 um, from the patched synthesis at 64.3%
+  starting utilization, and the die 209.520 x 140.400 um.
+- The macros stand where release 1.0's script puts them on that core, and
+  the channels keep their widths (22.2 um east of the column, 15.5 um in each
+  edge pair). u_rate moves to the new centre.
+- Global placement caps the cell density at 80% of its target north of the
+  middle edge SRAMs, where the first layouts' global route overflowed.
+- Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which cut
+  the hold buffers' area by a fifth and kept the standard-cell area under
+  release 1.1's.
+- The power grid keeps its layers and pitches. The worst drop sits inside an
+  edge SRAM's grid in both layouts, at 1.99%.
+
+### Targets and results of the compact layout
+
+Figures from the run "release 1.2", signed off by `signoff run
+signoff/md_lane_compact.toml --release` at SS, TT and FF with extracted
+parasitics and 5% OCV, against the derivative's locked limits (release 1.1's
+with die_area_um2 at most 29,700 um2). Paths through the SRAM macros rest on
+their typical views and are estimates.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| die area | at most 29,700 um2 | 29,416.6 um2 (209.520 x 140.400 um) | met |
+| standard-cell area | at most release 1.1's 16,951 um2 | 16,700.4 um2 | met |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup +30.0 ps at SS, hold +8.0 ps at FF, func and shift | met |
+| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | met |
+| intra 4x4 reconstruction loop | at most 32 cycles | 26 | met |
+| standard cells | about 50,000 planned, 100,000 ceiling on synthesized cells | 81,339 synthesized, 99,516 placed | over plan |
+| outline, 3:2 at the derivative's starting utilization | 64% | 205.200 x 136.080 um core, 64.3% | met |
+| SLVT share | at most 32% of cells | 7.1% | met |
+| static IR drop | 3% per rail | 1.99% VDD, 1.89% VSS | met |
+| port registers around the mean arrival | 30 ps | 12.0 ps (sign-off), 10.6 ps at SS (own report) | met |
+| power at the bench workload | reported | 66.7 mW, 40.6 mW of it the SRAM macros' Liberty figures | reported |
+| global route overflow before detailed routing | none | none | met |
+| routing, DRC and LVS | clean | clean | met |
+| clock-domain crossings | every one listed | 8 of 8 | met |
+| equivalence of the routed netlist to the patched RTL | proved | proved (scan_en held at 0), and sign-off's equiv against the patched synthesis | met |
+| scan shift | every chain | 16 of 16 chains | met |
+| control outputs after reset | none unknown | none unknown, netlist and patched RTL | met |
+| bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
+| mutants, drawn on the patched design | 85% main draw, 70% control | 27 of 30 and 18 of 20 | met |
+
+### How each release is built
+
+`make signoff` builds and signs off all three. It synthesizes the patched
+copy first, then runs `make signoff-base` (release 1.0: `make layout`, its
+own checks, the mutant proofs, `signoff run signoff/md_lane.toml
+--release`, hand-off views in build/handoff) followed by `make signoff-eco`
+(release 1.1 on release 1.0's final layout, hand-off views in
+build/handoff_eco1), and beside them `make signoff-compact` (the compact
+derivative: `make compact-layout`, its own checks with their fault twins,
+`signoff run signoff/md_lane_compact.toml --release`, hand-off views in
+build/handoff_compact). Only one sign-off run goes at a time, since two side
+by side took more memory than the machine's 47 GB. Each of the three
+targets also runs alone. CI runs the compact derivative from the patched
+synthesis through global placement with its floorplan checks; its early
+sign-off (`make compact-early`) did not fit in CI's time and is covered by
+the full sign-off that `make signoff` runs.
+
+### What stays open
+
+- signoff/pending is empty, and no testbench item is pending (there is no
+  tb/pending).
+- Three surviving mutants are unproved (inv_xform.v:206, cfg_shadow.v:296,
+  sram_256x64.v:39), in every release; `make mutant-proofs-open` fails on
+  the first two and the third has no proof (runs/mutant_proofs.rst). Their
+  proofs also leave scan modes and the RTL's out-of-range reads (taken as 0)
+  out, and ran on release 1.0's RTL, not on the patched copy.
+- Port slack of mode shift under the hand-off SDC is not compared, since a
+  plain timer loses the clock behind every clock gate while scan_en is high.
+- `ahb_htrans[0]` has only its pin shape in the GDS, no metal of its own.
+- The SRAM macros have typical timing views only, and their power is what
+  their Liberty states.
+- The cell count is over the plan's 50,000.
+- The hold estimate that the flow repairs against is up to 4.8 ps optimistic
+  on the compact layout (runs/compact.rst), inside the flow's 10 ps margin.
+- The delay cells are new to the compact layout. Only sign-off's gate-level
+  simulation and the project's netlist simulations of scan shift and reset
+  ran through them.
+- The ECO patch compares endpoints outside ahb_regs by random simulation
+  only; the proof of the whole routed netlist against the patched RTL covers
+  them. The testbench cannot see a refused write to rate-table word 6, and
+  sees one to word 7 only through ROW_PENDING.
 
 ## Release 1.1
 
@@ -82,7 +188,7 @@ SRAM macros rest on their typical views and are estimates.
 
 ### How each release is built
 
-`make signoff` builds and signs off both, in order: `make signoff-base`
+At release 1.1, `make signoff` built and signed off both, in order: `make signoff-base`
 (release 1.0: `make layout`, its own checks, the mutant proofs, `signoff run
 signoff/md_lane.toml --release`, hand-off views in build/handoff) and `make
 signoff-eco` (release 1.1: `make eco`, the patched model's cases, its own
@@ -216,7 +322,9 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 | `make scan-shift`, `make reset-four-state`, `make clock-report` | the project's own checks on the final layout, each with a `-fault` twin that must fail |
 | `make equivalence-final` | proves the routed netlist equal to the RTL, scan_en held at 0 |
 | `make slack-correlation` | sign-off's worst hold and setup endpoints under the flow's estimates (CORRELATION_TIMING names the sign-off run) |
-| `make picture` | the routed picture in doc/images from the final layout |
+| `make picture` | the routed picture in doc/images from the final layout (the compact one with FLOW_VARIANT, FLOW_CONFIG and FLOW_PLAN of the compact derivative and PICTURE=doc/images/md_lane_compact.png) |
 | `make eco` | applies eco/*.patch to a copy in build/eco/src, synthesizes it and runs the ECO on the final layout as FLOW_VARIANT eco1 |
 | `make eco-picture` | the ECO picture in doc/images, with the ECO's cells highlighted |
-| `make signoff` | rebuilds release 1.0 to GDS and then its ECO (release 1.1), and for each runs the project's own checks, the full sign-off with the release bars (nothing may be open) and the hand-off views; `signoff-base` and `signoff-eco` run one each |
+| `make compact-layout` | the compact derivative from the patched synthesis to GDS, as FLOW_VARIANT compact |
+| `make congestion-picture` | the global-route congestion map of CHECK_STAGE as a picture in doc/images |
+| `make signoff` | rebuilds release 1.0 and then its ECO (release 1.1), and beside them the compact derivative, and for each runs the project's own checks, the full sign-off with the release bars (nothing may be open) and the hand-off views; `signoff-base`, `signoff-compact` and `signoff-eco` run one each |
