@@ -19,9 +19,10 @@ FLOW_CONFIG   ?= $(PROJECT_ROOT)/flow/config.mk
 FLOW_PLAN     ?=
 
 # The platform sets DONT_USE_CELLS after the design's config, so it goes on
-# the command line, from the settings file where that names one. DFFHQx4 has
-# no scan twin.
-FLOW_DONT_USE = $(or $(shell sed -n 's/^export DONT_USE_CELLS *= *//p' $(FLOW_CONFIG)),\
+# the command line, from the settings file or a file that it includes, where
+# one names it (the last one read wins). DFFHQx4 has no scan twin.
+FLOW_CONFIG_FILES = $(subst $$(PROJECT_ROOT),$(PROJECT_ROOT),$(shell sed -n 's/^include *//p' $(FLOW_CONFIG))) $(FLOW_CONFIG)
+FLOW_DONT_USE = $(or $(shell sed -n 's/^export DONT_USE_CELLS *= *//p' $(FLOW_CONFIG_FILES) | tail -n 1),\
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN*)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -264,6 +265,39 @@ eco-stage:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 eco: eco-synth eco-patch eco-stage
+
+# Power-recovery derivative: lp/rtl.patch applied after the patches of eco/,
+# to a copy of its own, and that copy synthesized with the same script.
+# Both are redone only when the content of what they are made from changes.
+LP_DIR    ?= $(PROJECT_ROOT)/build/lp
+LP_INPUTS  = cd $(PROJECT_ROOT) && find rtl tb model tests tools eco lp design.json -type f | LC_ALL=C sort | xargs sha256sum
+
+.PHONY: lp-sources lp-synth
+lp-sources:
+	if $(LP_INPUTS) | cmp -s - $(LP_DIR)/src.inputs.sha256; then \
+	  echo "lp-sources: $(LP_DIR)/src is up to date"; \
+	else \
+	  rm -rf $(LP_DIR)/src $(LP_DIR)/src.inputs.sha256 $(LP_DIR)/synth.inputs.sha256 && mkdir -p $(LP_DIR)/src && \
+	  (cd $(PROJECT_ROOT) && cp -r rtl tb model tests tools $(LP_DIR)/src/) && \
+	  for patch in $(PROJECT_ROOT)/eco/*.patch $(PROJECT_ROOT)/lp/rtl.patch; do \
+	    patch -p1 -d $(LP_DIR)/src --no-backup-if-mismatch < $$patch > /dev/null || exit 1; \
+	  done && \
+	  $(LP_INPUTS) > $(LP_DIR)/src.inputs.sha256; \
+	fi
+
+lp-synth: lp-sources
+	if cmp -s $(LP_DIR)/src.inputs.sha256 $(LP_DIR)/synth.inputs.sha256 && test -f $(LP_DIR)/synth/md_lane.v; then \
+	  echo "lp-synth: $(LP_DIR)/synth is up to date"; \
+	else \
+	  mkdir -p $(LP_DIR)/synth && \
+	  $(PYTHON) -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	    $(DESIGN_JSON) $(LP_DIR)/src > $(LP_DIR)/synth/files.f && \
+	  { NUM_CORES=$(NUM_CORES) gatesyn $(PROJECT_ROOT)/tools/synth.tcl $(LP_DIR)/synth $(LP_DIR)/synth/files.f \
+	    > $(LP_DIR)/synth/synth.log 2>&1 || { tail -20 $(LP_DIR)/synth/synth.log; exit 1; }; } && \
+	  (cd $(PROJECT_ROOT) && sha256sum $$(cat $(LP_DIR)/synth/files.f) > $(LP_DIR)/synth/sources.sha256) && \
+	  cp $(LP_DIR)/src.inputs.sha256 $(LP_DIR)/synth.inputs.sha256; \
+	fi
+	cat $(LP_DIR)/synth/summary.txt
 
 # hand-off views of the final layout
 # Each Liberty view is written in a session of its own corner, since with both
