@@ -6,7 +6,8 @@ PYTHON         ?= python3
 
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
   reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
-  signoff-ci ci clean compact-layout signoff-compact ci-compact compact-early congestion-picture
+  signoff-ci ci clean compact-layout signoff-compact ci-compact compact-early congestion-picture \
+  lp-layout
 
 all: layout
 
@@ -202,6 +203,24 @@ ci-compact:
 
 compact-early:
 	$(MAKE) early $(COMPACT_FLOW) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG)
+
+# The power-recovery derivative: release 1.1's design with lp/rtl.patch on top,
+# laid out by the full flow on release 1.2's outline, with its own settings
+# file (flow/lp/) and build folder.
+LP_SIGNOFF_CONFIG := signoff/md_lane_lp.toml
+LP_VARIANT        ?= lp
+LP_SYNTH           = SYNTH_DIR=$(CURDIR)/build/lp/synth FILE_LIST=$(CURDIR)/build/lp/synth/files.f
+LP_FLOW            = FLOW_VARIANT=$(LP_VARIANT) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
+  FLOW_PLAN=$(CURDIR)/flow/compact/plan.tcl $(LP_SYNTH)
+
+lp-layout:
+	$(MAKE) lp-synth
+	$(MAKE) netlist-in $(LP_FLOW)
+	$(MAKE) floorplan $(LP_FLOW)
+	$(MAKE) place $(LP_FLOW)
+	$(MAKE) cts $(LP_FLOW)
+	$(MAKE) route $(LP_FLOW)
+	$(MAKE) final $(LP_FLOW)
 
 # the patched model's cases, the subword case among them, are the committed ones
 eco-cases-check:

@@ -1,0 +1,144 @@
+include = "signoff/md_lane_lp.limits.toml"
+design = "lp/design.json"
+patience = 3
+
+[vars]
+synth = "build/lp/synth"
+flow = "build/flow/results/asap7/md_lane/lp"
+
+[files]
+synth = "$synth/md_lane.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+# our own behavioural models: the kit ships none for two of them
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/lp/src/rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/lp/src/rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/lp/src/rtl/models/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/md_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/md_lane.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched by the layout flow"
+
+# port budgets that the locked limits leave open, from the interface specification
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ms_*"
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "ec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "fs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+
+# board driver and load of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# clock-domain crossings: four-phase handshakes between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.done_ack", "u_ahb_regs.error_ack", "u_ahb_regs.row_req", "u_ahb_regs.start_req", "u_ahb_regs.u_shadow.busy_level_q", "u_ahb_regs.u_shadow.done_req_q", "u_ahb_regs.u_shadow.error_req_q", "u_ahb_regs.u_shadow.row_ack_q", "u_ahb_regs.u_shadow.start_ack_q"]
+reason = "request and acknowledge of the four-phase handshakes, and the lane-busy level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "the core reset pin, synchronized on both edges by reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_regs.fabric_reset_q", "u_ahb_regs.u_shadow.reset_level_q"]
+reason = "each domain's reset level, synchronized into the other domain so that it clears its half of every handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.quant_reg[*].value", "u_ahb_regs.dequant_reg[*].value", "u_ahb_regs.lambda", "u_ahb_regs.frame_size"]
+to = ["u_ahb_regs.u_shadow.shadow_quant", "u_ahb_regs.u_shadow.shadow_dequant", "u_ahb_regs.u_shadow.shadow_lambda", "u_ahb_regs.u_shadow.shadow_frame_size"]
+reason = "configuration copied into the core's shadow registers on the synchronized START request, and held by wait states until the core confirms"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.staging", "u_ahb_regs.staging_row"]
+to = ["u_ahb_regs.u_shadow.row_data_q", "u_ahb_regs.u_shadow.row_addr_q"]
+reason = "the staged rate-table row, taken on the synchronized row request and held until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_shadow.perf_recon_q", "u_ahb_regs.u_shadow.perf_mb_q", "u_ahb_regs.u_shadow.start_ok_q"]
+to = ["u_ahb_regs.perf_recon_q", "u_ahb_regs.perf_mb_q", "u_ahb_regs.busy_flag", "u_ahb_regs.hrdata_q", "u_ahb_regs.irq_q", "u_ahb_regs.irq_status"]
+reason = "performance figures held with the frame-done request, and the START outcome held with the START acknowledge, read on hclk after the synchronized handshake"
+
+# AHB-Lite input that the register file does not decode
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken on htrans[1] alone (NONSEQ or SEQ), as the interface specification (Register file) gives it"
+
+# the clock gates and their enable flops must fit within release 1.1's
+# standard-cell area (its sign-off figure, 16,951.1 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 16951
