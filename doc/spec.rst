@@ -508,6 +508,116 @@ register file and the units that are idle in some phases, with their test
 enable on ``scan_en``. In shift mode both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` high.
 
+Power-recovery derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power-recovery derivative is release 1.2's design and outline with the
+clocks of idle registers and of the SRAM macros gated. Its RTL is release
+1.1's patched sources with lp/rtl.patch applied after the ECO's patches, for
+power alone, so function, cycle counts, clocks, modes, ports and pins are
+unchanged and the testbench is release 1.1's. It is built under the flow
+variant ``lp`` with the settings in flow/lp/ on release 1.2's outline, plan
+and power grid, and its power at the bench workload must be at most 45 mW.
+
+Release 1.2 draws 66.7 mW at the workload (sign-off power at TT, split by
+scripts/power_breakdown.py):
+
+=================================================== ======= =======
+group                                               cells   mW
+=================================================== ======= =======
+analysis power added for each macro                 8       18.00
+macros' Liberty power, clock pin on every edge      8       22.59
+flops on a free-running clock                       10,384  13.51
+flops behind clock gates                            14,754  1.81
+clock gates                                         252     0.11
+clock buffers and inverters                         1,508   6.70
+the rest (logic, buffers, hold cells)               72,618  3.99
+=================================================== ======= =======
+
+Each macro's Liberty charges about 2.69 pJ on every clock edge whatever
+``ce_in`` is, so 21.5 mW of the macro power is spent at access duties of
+0.1% (each edge SRAM), 18.8% (``u_src0``, ``u_src1``), 23.2% (``u_pred``) and
+10.7% (``u_rate``). The free-running flops are mostly pipeline registers that
+load on every edge while their stage is empty.
+
+Each SRAM wrapper has three gates. ``macro_ce`` still loads on every edge,
+so the macro gate closes again in the cycle after an access.
+
+=================== ============== ===================== =======================
+gate                enable         registers             opens
+=================== ============== ===================== =======================
+``u_input_gate``    ``ce``         write enable,         in each cycle with an
+                                   address, write data   access
+``u_macro_gate``    ``macro_ce``   the macro's clock     in the cycle in which
+                                                         the macro samples it
+``u_read_gate``     ``read_done``  read register (64 or  in the cycle after a
+                                   192 bits)             read
+=================== ============== ===================== =======================
+
+The read register already loaded only after a read, so its gate replaces
+its enable muxes and it holds its value in both designs. The read latency
+stays three cycles.
+
+Pipeline registers of ``clk`` that loaded on every edge are gated where the
+workload shows their stage empty. Each gate serves at least 32 flops, and its
+enable comes straight from a flop of its own that loads the same next value
+as the stage valid or phase that it copies, OR'ed with the unit's reset so
+that reset flushes the stages as before. Test enable is ``scan_en``.
+
+======================= ================ ===== ======================= ======
+group                   unit             flops enable flop             open
+======================= ================ ===== ======================= ======
+quant_stage1            u_quant          568   ``stage1_open``         48.7%
+quant_stage2            u_quant          256   ``stage2_open``         48.7%
+quant_stage3            u_quant          360   ``stage3_open``         48.7%
+quant_stage4            u_quant          472   ``stage4_open``         48.7%
+forward_row             u_fwd_xform      200   ``row_open``            48.7%
+forward_column          u_fwd_xform      192   ``column_open``         48.7%
+y2_serial               u_y2_unit        427   ``serial_open``         11.1%
+wht_forward_row         u_y2_unit        228   ``row_open``            0.5%
+wht_forward_column      u_y2_unit        240   ``coefficient_open``    0.5%
+y2_final                u_y2_unit        76    ``final_open``          1.2%
+cost_tree2              u_cost_acc       69    ``tree2_open``          45.4%
+cost_tree3              u_cost_acc       36    ``tree3_open``          45.4%
+cost_product            u_cost_acc       63    ``m2_open``             24.0%
+cost_item               u_cost_acc       38    ``m3_open``             24.0%
+rate_stage2             u_rate_est       235   ``s2_open``             45.4%
+rate_stage3             u_rate_est       45    ``s3_open``             45.4%
+inverse_row_product     u_recon_path     276   ``row_pass_q``          5.5%
+======================= ================ ===== ======================= ======
+
+The open share is that of the bench workload's cycles after reset. Each
+quantizer stage and the forward transform open in the cycle after their
+input stage's valid, the Y2 groups while the serial unit is busy or in its
+forward and final passes, the cost and rate stages one and two cycles after
+their first stage's valid, and the inverse transform's row products in the
+two cycles of each block's row pass. The quantizer's first stage takes its
+input valid from a flop outside the unit, so ``u_qin_valid_next``, a copy of
+the quantizer-input valid line one stage shorter, gives it that valid a
+cycle early. lp/gated_groups.tsv lists every group with its registers.
+
+The following are left on the free clock. ``u_ahb_regs`` runs on ``hclk``
+and holds the rate-table staging, which must survive ``hresetn``.
+``u_ms_port`` captures port data on conditions taken from the port. The
+inverse WHT of the Y2 unit recomputes its held output from the held
+dequantized block on every edge, and that output is read after the pass, so
+its stages are not gated. The first stages of the cost accumulator and rate
+estimate, the forward transform's butterfly register and the output-port
+data registers load with a valid that comes from another unit in the same
+cycle, and groups of fewer than 32 flops stay as they are.
+
+A gated register keeps an old value where it used to load a new one. Each
+group therefore has a property, proved at small depth, that nothing reads
+it while its gate is closed, and a four-state simulation of the bench's runs
+forces every group to X in each cycle after its gate closes and allows no X
+on an output while its valid is high (runs/power.rst). The read registers
+hold by function, so they are proved equal to the ungated design at their
+wrapper's ports and are not forced.
+
+The gated design synthesizes to 13,470.7 um2 of standard cells, against
+release 1.1's 13,529.6 um2: the 41 new gates and their enable flops cost less
+than the 640 read-register enable muxes that they replace.
+
 Floorplan
 ---------
 
