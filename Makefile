@@ -7,7 +7,7 @@ PYTHON         ?= python3
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
   reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
   signoff-ci ci clean compact-layout signoff-compact ci-compact compact-early congestion-picture \
-  lp-layout
+  lp-layout signoff-lp lp-bench gated-x-sim gated-x-sim-fault gated-x-sim-all
 
 all: layout
 
@@ -211,7 +211,7 @@ LP_SIGNOFF_CONFIG := signoff/md_lane_lp.toml
 LP_VARIANT        ?= lp
 LP_SYNTH           = SYNTH_DIR=$(CURDIR)/build/lp/synth FILE_LIST=$(CURDIR)/build/lp/synth/files.f
 LP_FLOW            = FLOW_VARIANT=$(LP_VARIANT) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
-  FLOW_PLAN=$(CURDIR)/flow/compact/plan.tcl $(LP_SYNTH)
+  FLOW_PLAN=$(CURDIR)/flow/lp/plan.tcl $(LP_SYNTH)
 
 lp-layout:
 	$(MAKE) lp-synth
@@ -221,6 +221,49 @@ lp-layout:
 	$(MAKE) cts $(LP_FLOW)
 	$(MAKE) route $(LP_FLOW)
 	$(MAKE) final $(LP_FLOW)
+
+signoff-lp:
+	@date -u +'lp layout started %F %T'
+	$(MAKE) lp-layout
+	@date -u +'lp layout ended %F %T'
+	$(MAKE) check-slvt check-slvt-fault $(LP_FLOW)
+	$(MAKE) check-floorplan check-floorplan-faults CHECK_STAGE=3_place $(LP_FLOW)
+	$(MAKE) check-floorplan-plan-fault CHECK_STAGE=3_place FAULT_PLAN= $(LP_FLOW)
+	$(MAKE) clock-report-fault clock-report $(LP_FLOW)
+	$(MAKE) scan-shift-fault $(LP_FLOW)
+	$(MAKE) scan-shift $(LP_FLOW)
+	$(MAKE) reset-four-state-patched PATCHED_VARIANT=$(LP_VARIANT) PATCHED_SOURCES=build/lp/src
+	$(MAKE) equivalence-final $(LP_FLOW)
+	$(SIGNOFF_LOCK) signoff run $(LP_SIGNOFF_CONFIG) --release
+	$(PYTHON) scripts/power_breakdown.py $(FLOW_WORK)/results/asap7/md_lane/$(LP_VARIANT)/6_final.v \
+	  $(SIGNOFF_OUT)/md_lane_lp/power/instances.tsv --units
+	$(MAKE) handoff $(LP_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(LP_VARIANT) \
+	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_lp/timing
+	$(MAKE) handoff-fault $(LP_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(LP_VARIANT)
+
+# the testbench on the power-patched RTL
+lp-bench: lp-sources
+	cd build/lp/src && BENCH_OUT=$(CURDIR)/build/lp/bench tb/run_bench.sh
+
+# the bench's runs with every closed group of lp/gated_groups.tsv held at X
+GATED_X_SIM = $(PYTHON) scripts/gated_x_sim.py --sources build/lp/src --groups lp/gated_groups.tsv
+gated-x-sim: lp-sources
+	$(GATED_X_SIM) --out build/gated_x_sim
+
+# read_done taken from the held write enable: the bench passes, the X reaches
+# the read gate; and the cost tree's third level gated a cycle early
+gated-x-sim-fault: lp-sources
+	! $(GATED_X_SIM) --out build/gated_x_sim_fault1 --patch tests/cases/gating/read_done_from_held_we.patch \
+	  --no-isolate > build/gated_x_sim_fault1.log 2>&1
+	grep -m 1 'the enable of u_read_gate is unknown' build/gated_x_sim_fault1.log
+	! $(GATED_X_SIM) --out build/gated_x_sim_fault2 --patch tests/cases/gating/tree3_gate_early.patch \
+	  --no-isolate > build/gated_x_sim_fault2.log 2>&1
+	grep -m 1 '^FAIL test=workload' build/gated_x_sim_fault2.log
+
+# the read and macro groups forced too, though they hold by function in both
+# designs; this target fails until the bench reads none of them while held
+gated-x-sim-all: lp-sources
+	$(GATED_X_SIM) --all --out build/gated_x_sim_all
 
 # the patched model's cases, the subword case among them, are the committed ones
 eco-cases-check:
@@ -234,10 +277,11 @@ eco-cases-check:
 
 # a layout of the patched sources (the ECO's or the compact derivative's)
 PATCHED_VARIANT ?= $(ECO_VARIANT)
+PATCHED_SOURCES ?= build/eco/src
 reset-four-state-patched:
 	$(PYTHON) scripts/reset_four_state.py $(FLOW_WORK)/results/asap7/md_lane/$(PATCHED_VARIANT)/6_final.v \
 	  --out build/reset_four_state/$(PATCHED_VARIANT)
-	$(PYTHON) scripts/reset_four_state.py --rtl --sources build/eco/src --out build/reset_four_state/$(PATCHED_VARIANT)_rtl
+	$(PYTHON) scripts/reset_four_state.py --rtl --sources $(PATCHED_SOURCES) --out build/reset_four_state/$(PATCHED_VARIANT)_rtl
 
 # the README's picture of the routed layout (the compact one: PICTURE=doc/images/md_lane_compact.png)
 PICTURE ?= doc/images/md_lane_routed.png

@@ -2,3 +2,6 @@
 # settings for the design with its idle clocks gated. The flow scripts are
 # release 1.0's; only the values below differ.
 include $(PROJECT_ROOT)/flow/compact/config.mk
+
+# plan values over flow/compact/plan.tcl
+export MD_LANE_PLAN           = $(PROJECT_ROOT)/flow/lp/plan.tcl
