@@ -7,7 +7,8 @@ PYTHON         ?= python3
 .PHONY: all cases cases-check model-test bench lock early check-slvt check-slvt-fault scan-shift scan-shift-fault \
   reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
   signoff-ci ci clean compact-layout signoff-compact ci-compact compact-early congestion-picture \
-  lp-layout signoff-lp lp-bench gated-x-sim gated-x-sim-fault gated-x-sim-all
+  lp-layout signoff-lp lp-bench gated-x-sim gated-x-sim-fault gated-x-sim-all \
+  gated-proofs gated-proofs-fault
 
 all: layout
 
@@ -106,17 +107,21 @@ layout:
 	$(MAKE) route
 	$(MAKE) final
 
-# Release 1.0 and then its ECO, and beside them the compact derivative (its
-# output in build/signoff_compact.log, printed after). Two sign-off runs side
-# by side took more than the machine's 47 GB, so each takes a lock.
+# Release 1.0 and then its ECO, and beside them the compact derivative and
+# the power-recovery derivative (their output in build/signoff_compact.log and
+# build/signoff_lp.log, printed after). Two sign-off runs side by side took
+# more than the machine's 47 GB, so each takes a lock.
 SIGNOFF_LOCK = flock $(CURDIR)/build/signoff.lock
 
 signoff:
 	$(MAKE) eco-synth
+	$(MAKE) lp-synth
 	{ $(MAKE) signoff-compact > build/signoff_compact.log 2>&1; echo $$? > build/signoff_compact.status; } & \
+	  { $(MAKE) signoff-lp > build/signoff_lp.log 2>&1; echo $$? > build/signoff_lp.status; } & \
 	  { $(MAKE) signoff-base && $(MAKE) signoff-eco; }; status=$$?; wait; \
 	  echo "=== signoff-compact, run beside signoff-base and signoff-eco"; cat build/signoff_compact.log; \
-	  test $$status -eq 0 && test "$$(cat build/signoff_compact.status)" = 0
+	  echo "=== signoff-lp, run beside signoff-base and signoff-eco"; cat build/signoff_lp.log; \
+	  test $$status -eq 0 && test "$$(cat build/signoff_compact.status)" = 0 && test "$$(cat build/signoff_lp.status)" = 0
 
 signoff-base:
 	@date -u +'layout started %F %T'
@@ -211,7 +216,7 @@ LP_SIGNOFF_CONFIG := signoff/md_lane_lp.toml
 LP_VARIANT        ?= lp
 LP_SYNTH           = SYNTH_DIR=$(CURDIR)/build/lp/synth FILE_LIST=$(CURDIR)/build/lp/synth/files.f
 LP_FLOW            = FLOW_VARIANT=$(LP_VARIANT) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
-  FLOW_PLAN=$(CURDIR)/flow/lp/plan.tcl $(LP_SYNTH)
+  FLOW_PLAN=$(CURDIR)/flow/compact/plan.tcl $(LP_SYNTH)
 
 lp-layout:
 	$(MAKE) lp-synth
@@ -234,12 +239,17 @@ signoff-lp:
 	$(MAKE) scan-shift $(LP_FLOW)
 	$(MAKE) reset-four-state-patched PATCHED_VARIANT=$(LP_VARIANT) PATCHED_SOURCES=build/lp/src
 	$(MAKE) equivalence-final $(LP_FLOW)
-	$(SIGNOFF_LOCK) signoff run $(LP_SIGNOFF_CONFIG) --release
+	$(MAKE) lp-bench gated-x-sim-fault gated-x-sim
+	$(MAKE) gated-proofs-fault
+	-$(MAKE) gated-proofs
+	-$(MAKE) gated-x-sim-all
+	$(SIGNOFF_LOCK) signoff run $(LP_SIGNOFF_CONFIG) --release; echo $$? > build/signoff_lp_run.status
 	$(PYTHON) scripts/power_breakdown.py $(FLOW_WORK)/results/asap7/md_lane/$(LP_VARIANT)/6_final.v \
 	  $(SIGNOFF_OUT)/md_lane_lp/power/instances.tsv --units
 	$(MAKE) handoff $(LP_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(LP_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_lp/timing
 	$(MAKE) handoff-fault $(LP_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(LP_VARIANT)
+	test "$$(cat build/signoff_lp_run.status)" = 0
 
 # the testbench on the power-patched RTL
 lp-bench: lp-sources
@@ -262,8 +272,30 @@ gated-x-sim-fault: lp-sources
 
 # the read and macro groups forced too, though they hold by function in both
 # designs; this target fails until the bench reads none of them while held
+# (signoff/pending), so signoff-lp prints it and goes on
 gated-x-sim-all: lp-sources
 	$(GATED_X_SIM) --all --out build/gated_x_sim_all
+
+# for each gated group, the gated unit against the ungated one with only that
+# group's gate acting (formal/gating/units.tsv gives the unit rules)
+GATED_PROOFS = $(PYTHON) formal/gating/prove_gating.py --sources build/lp/src --ungated build/eco/src \
+  --groups lp/gated_groups.tsv --jobs 4
+gated-proofs: lp-sources eco-sources
+	TMPDIR=/tmp $(GATED_PROOFS) --out build/gated_proofs
+
+# a read gate opened a cycle early, read_done taken from the held write
+# enable, and the cost tree's third level gated a cycle early: each proof
+# must find the difference
+gated-proofs-fault: lp-sources eco-sources
+	! TMPDIR=/tmp $(GATED_PROOFS) --out build/gated_proofs_fault1 --group src0_read \
+	  --patch tests/cases/gating/read_gate_early.patch > build/gated_proofs_fault1.log 2>&1
+	grep '^FAIL src0_read .*counterexample' build/gated_proofs_fault1.log
+	! TMPDIR=/tmp $(GATED_PROOFS) --out build/gated_proofs_fault2 --group pred_read \
+	  --patch tests/cases/gating/read_done_from_held_we.patch > build/gated_proofs_fault2.log 2>&1
+	grep '^FAIL pred_read .*counterexample' build/gated_proofs_fault2.log
+	! TMPDIR=/tmp $(GATED_PROOFS) --out build/gated_proofs_fault3 --group cost_tree3 \
+	  --patch tests/cases/gating/tree3_gate_early.patch > build/gated_proofs_fault3.log 2>&1
+	grep '^FAIL cost_tree3 .*counterexample' build/gated_proofs_fault3.log
 
 # the patched model's cases, the subword case among them, are the committed ones
 eco-cases-check:

@@ -179,3 +179,52 @@ cases below are those that were found.
 |     |          | placed cells, and hold repair can   | ones.                                    |                           |
 |     |          | add more.                           |                                          |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+
+Power-recovery derivative
+-------------------------
+
+The power-recovery derivative gates the SRAM macros' clocks and idle
+pipeline registers of release 1.2's design. The plan for it was reviewed
+for faults in operation, at resets and mode changes, and against the
+budgets, and the cases below are those that were found.
+
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| id  | severity | failing case                        | fix                                      | covered by                |
++=====+==========+=====================================+==========================================+===========================+
+| P1  | serious  | Gated under a rule that every       | Registers kept without a reset so that   | the gated-group list in   |
+|     |          | gate's enable includes its domain's | they survive their domain's reset are    | the specification, which  |
+|     |          | reset, the rate-table staging would | left ungated, and u_ahb_regs is not a    | names no register of      |
+|     |          | load HWDATA while hresetn is held   | target.                                  | u_ahb_regs; the bench's   |
+|     |          | after a row's last write, and the   |                                          | resets and reset_sweep    |
+|     |          | next frame would use wrong costs.   |                                          | runs                      |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| P2  | serious  | A gated register keeps an old value | A property for each gated group, proved  | make gated-proofs and     |
+|     |          | where it loaded a new one, so a     | at small depth, that nothing reads it    | gated-x-sim, each with    |
+|     |          | register-matching equivalence check | while its gate is closed, and a          | its fault twin; make      |
+|     |          | fails, and a sequential proof at    | four-state simulation of the bench's     | equivalence-final on the  |
+|     |          | md_lane's ports would not finish.   | runs with each closed group forced to X. | routed netlist            |
+|     |          |                                     | The routed netlist is still proved equal |                           |
+|     |          |                                     | to the patched RTL.                      |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| P3  | serious  | Registers that load every cycle     | Groups of at least 32 flops, the read    | synthesis area in         |
+|     |          | have no enable mux to give back, so | registers gated in place of their        | runs/power.rst; sign-off  |
+|     |          | 270 to 540 small groups would add   | muxes, and the area read after synthesis | goal cell_area_um2 of     |
+|     |          | 200 to 390 um2 against the 251 um2  | before any layout.                       | md_lane_lp                |
+|     |          | left under 16,951 um2.              |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| P4  | minor    | If macro_ce loaded only with ce, it | macro_ce loads on every edge, and only   | the bench (a repeated     |
+|     |          | would never return to 0, and the    | the write enable, address and write data | write would corrupt a     |
+|     |          | macro would repeat its last access  | load with ce.                            | later read); the          |
+|     |          | on every edge.                      |                                          | per-macro power in        |
+|     |          |                                     |                                          | runs/power.rst            |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| P5  | minor    | The wrappers hold 1,424 flops, not  | Counts corrected. The read registers go  | the gated-flop table      |
+|     |          | 138 each, and the 640 read-register | behind a gate enabled by read_done.      | before and after in       |
+|     |          | flops stay on the free clock behind |                                          | runs/power.rst            |
+|     |          | enable muxes.                       |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| P6  | minor    | A flop that captures a port's data  | Such flops (u_ms_port, the AHB address   | the bench's port runs     |
+|     |          | on a condition taken from the port  | phase) are left as they are.             | (backpressure, bus,       |
+|     |          | cannot take its enable from a flop  |                                          | malformed)                |
+|     |          | without missing the first transfer. |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
