@@ -6,7 +6,10 @@ flow's own estimate (placement) or sign-off's extraction (sign-off), and hold
 is the worst over the corners, in ps; overflow is the global route's total
 overflow in tracks; area is the standard-cell area in um2 without macros.
 The first compact layout's WNS and hold are the placement estimates, and its
-area is sign-off's. Each run has a record of its own below. runs/signoff.csv holds
+area is sign-off's. The first power-recovery layout (SRAM gates alone) had only sign-off's
+power check, so its WNS is the flow's final estimate and its area the flow's
+design area less the macros; the second's RTL, with the inverse WHT gated,
+was never committed (runs/power.rst). Each run has a record of its own below. runs/signoff.csv holds
 the main figures of the closure pass as the sign-off command wrote them with
 ``--record``; later runs are held to them within 2%.
 
@@ -38,6 +41,12 @@ compact, density cap        17f5b77  PASS     81,339 syn   +30.0    0     8.0   
                                               99,516 pl
 release 1.2                 17f5b77  PASS     81,339 syn   +30.0    0     8.0   0        0       16,700
                                               99,516 pl
+power, SRAM gates           84cf16a  power    80,392 syn   +6.7     0     n/a   2        0       16,780
+power, inverse WHT gated    (none)   sign-off 80,211 syn   +32.0    0     6.8   5        0       16,806
+power, widened cap          36e1d7a  sign-off 80,529 syn   +19.8    0     5.9   1        0       16,824
+                                              100,698 pl
+power, final                36e1d7a  sign-off 80,529 syn   +23.7    0     7.6   1        0       16,729
+                                              100,291 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -58,3 +67,4 @@ Records
    release_1_1
    compact
    release_1_2
+   power

@@ -44,3 +44,18 @@ md_lane_eco1,setup_slack_ns,0.023448
 md_lane_eco1,synth_cells,81339
 md_lane_eco1,timed_endpoints,103088
 md_lane_eco1,wire_length_um,617728
+md_lane_lp,bench_cycles_per_mb,1218
+md_lane_lp,bench_recon_gap_cycles,26
+md_lane_lp,cell_area_um2,16728.8
+md_lane_lp,core_area_um2,27923.6
+md_lane_lp,die_area_um2,29416.6
+md_lane_lp,excepted_endpoints,5028
+md_lane_lp,exceptions,10
+md_lane_lp,hold_slack_ns,0.007575
+md_lane_lp,max_delays_ns,13
+md_lane_lp,period_ns,1
+md_lane_lp,power_mw,40.6702
+md_lane_lp,setup_slack_ns,0.023715
+md_lane_lp,synth_cells,80529
+md_lane_lp,timed_endpoints,103258
+md_lane_lp,wire_length_um,590597

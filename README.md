@@ -15,7 +15,9 @@ fresh clone of it with an empty build folder ran `make signoff` in
 154 minutes and ended in SIGNOFF PASS with the release bars for all
 three configurations: release 1.0 rebuilt as before, the functional ECO of
 release 1.1 on release 1.0's final database, and the compact derivative
-(record in runs/release_1_2.rst). The compact derivative is release 1.1's
+(record in runs/release_1_2.rst). The power-recovery derivative, planned as
+release 1.3, is built and checked and draws 40.67 mW against 66.70 mW, but
+is not signed off (see its section below). The compact derivative is release 1.1's
 design laid out again on a die of 29,416.6 um2, 15.7% below the 34,914.6 um2
 of releases 1.0 and 1.1, with the same RTL, function, clocks, ports and
 limits. Release 1.1 differs from release 1.0 in the register file alone:
@@ -30,6 +32,108 @@ which is the design's size: over the plan's 50,000 and under the 100,000
 ceiling. Five mutants survive sign-off's draw in every release: two of them
 are proved equal to the RTL at md_lane's ports, and three stay open
 (runs/mutant_proofs.rst).
+
+## Release 1.3, in progress: the power-recovery derivative
+
+The power-recovery derivative is release 1.2's design and outline with the
+SRAM macros' clocks and idle pipeline registers gated (doc/spec.rst, section
+Power-recovery derivative; runs/power.rst). It is built and checked, but not
+released: its sign-off fails on the mutant draw alone (24 of 30 caught, 26
+needed, with the testbench locked), and `make signoff` has not been run from a
+fresh clone for it.
+
+| item | value |
+|---|---|
+| configuration | signoff/md_lane_lp.toml, with the locked md_lane_lp limits (release 1.2's, and power_mw at most 45) |
+| RTL | release 1.1's patched sources with lp/rtl.patch: 41 clock gates, listed with their registers in lp/gated_groups.tsv |
+| layout | the full flow from the power-patched synthesis with release 1.2's settings, outline and plan (flow/lp/config.mk), FLOW_VARIANT lp |
+| last sign-off | run "power, final" in runs/ (runs/power.rst): `signoff run signoff/md_lane_lp.toml --record`, 27 checks passed and mutants stopped by a full disk; run again alone, mutants 24 of 30, open in signoff/pending |
+| power saved | 26.03 mW a lane against release 1.2 (66.70 to 40.67 mW at the bench workload, TT), 52.1 mW for the two lanes of an SoC; the macros' share is an estimate of their Liberty model |
+
+![the power-recovery layout after routing: release 1.2's macro plan and die](doc/images/md_lane_lp.png)
+
+### What changed from release 1.2
+
+Only the RTL, by a patch for power alone. Function, cycle counts, clocks,
+modes, ports, pins, outline, macro plan and power grid are release 1.2's.
+
+- Each SRAM wrapper gates its macro's clock by the registered `macro_ce`, its
+  write enable, address and write data by `ce`, and its read register by
+  `read_done` in place of the enable muxes. The read latency stays three
+  cycles.
+- 17 groups of pipeline registers that loaded on every edge (3,781 flops in
+  the quantizer, forward transform, Y2 unit, cost accumulator, rate estimate
+  and inverse transform) sit behind gates that their stage's valid or phase
+  opens, each enable a flop of its own OR'ed with the unit's reset.
+- u_ahb_regs, the port-capture flops of u_ms_port and registers without a
+  reset are left as they are, and so is the Y2 unit's inverse WHT, whose held
+  output is read after its pass.
+- The synthesis is 13,470.7 um2, 58.9 um2 below release 1.1's.
+
+### Targets and results of the power-recovery layout
+
+Figures from the run "power, final" (sign-off at SS, TT and FF with
+extracted parasitics and 5% OCV, against the locked md_lane_lp limits) and
+from the project's own checks on the same layout. Paths through the SRAM
+macros rest on their typical views and are estimates.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| power at the bench workload | at most 45 mW | 40.67 mW (release 1.2: 66.70 mW) | met |
+| die area | at most 29,700 um2 | 29,416.6 um2 (209.520 x 140.400 um) | met |
+| standard-cell area | at most release 1.1's 16,951 um2 | 16,728.8 um2 (synthesis 13,470.7 um2) | met |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup +23.7 ps at SS, hold +7.6 ps at FF, func and shift | met |
+| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | met |
+| intra 4x4 reconstruction loop | at most 32 cycles | 26 | met |
+| standard cells | about 50,000 planned, 100,000 ceiling on synthesized cells | 80,529 synthesized, 100,291 placed | over plan |
+| SLVT share | at most 32% of cells | 5.1% | met |
+| static IR drop | 3% per rail | 0.87% | met |
+| port registers around the mean arrival | 30 ps | 11.6 ps (sign-off), 10.7 ps at SS (own report) | met |
+| global route overflow before detailed routing | none | one gcell edge one track over its adjusted capacity, free tracks left | not met |
+| routing, DRC and LVS | clean | clean | met |
+| clock-domain crossings | every one listed | 8 of 8 | met |
+| equivalence of the routed netlist to the power-patched RTL | proved | proved (scan_en held at 0), and sign-off's equiv against the synthesis | met |
+| scan shift | every chain | 16 of 16 chains | met |
+| control outputs after reset | none unknown | none unknown, netlist and power-patched RTL | met |
+| bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
+| mutants, drawn on the power-patched design | 85% main draw, 70% control | 24 of 30, control draw passed | not met |
+| closed groups forced to X in the bench's runs | no X on an output while its valid is high | 12 of 12 runs with the 25 groups that loaded on every edge; 8 of 12 with the read registers forced too | met for those groups |
+| a proof for each gated group | every group | 31 of 41 | not met |
+
+### How it is built and checked
+
+`make signoff-lp` builds the layout (`make lp-layout`: `lp-synth`, then the
+flow from netlist-in), runs the project's own checks with their fault twins
+(SLVT share, floorplan and scan targets against release 1.2's plan, clock
+report, scan shift through the 16 chains, four-state reset on the netlist
+and the power-patched RTL, equivalence of the routed netlist to the
+power-patched RTL), the bench and the closed-group X simulation on the
+power-patched RTL, the gated-group proofs, `signoff run
+signoff/md_lane_lp.toml --release`, the power breakdown and the hand-off
+views in build/handoff_lp. `make signoff` now runs it beside the compact
+derivative, with one sign-off run at a time. CI runs the bench and the X
+simulation with their fault twins on the power-patched RTL; the flow to
+global placement and the proofs are left to `make signoff`.
+
+### What stays open
+
+- signoff/pending holds three rows: the derivative's mutant draw (24 of 30,
+  26 needed, with the testbench locked), the strict X simulation that also
+  forces the read registers, and the ten gated groups without a finished
+  proof.
+- Release 1.3 has not been run from a fresh clone with `make signoff`, and
+  the derivative is not signed off.
+- The power figures of the macros rest on their Liberty model, which charges
+  the clock pin on every edge, and on the analysis power that sign-off adds.
+- The gated-group proofs rest on unit rules read from md_lane (which outputs
+  are read only while their valid is high) and on three input assumptions,
+  listed in formal/gating/units.tsv; the load-group proofs start from a
+  shared arbitrary state after a warm-up, and forward_column is bounded at
+  23 frames.
+- The global route of the derivative ends with one gcell edge one track over
+  its adjusted capacity at u_edge_u's pin edge, where release 1.2's ended
+  with none; detailed routing has no violation.
+- Release 1.2's open items stand for the derivative as well.
 
 ## Release 1.2: the compact derivative
 
@@ -327,4 +431,6 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 | `make eco-picture` | the ECO picture in doc/images, with the ECO's cells highlighted |
 | `make compact-layout` | the compact derivative from the patched synthesis to GDS, as FLOW_VARIANT compact |
 | `make congestion-picture` | the global-route congestion map of CHECK_STAGE as a picture in doc/images |
-| `make signoff` | rebuilds release 1.0 and then its ECO (release 1.1), and beside them the compact derivative, and for each runs the project's own checks, the full sign-off with the release bars (nothing may be open) and the hand-off views; `signoff-base`, `signoff-compact` and `signoff-eco` run one each |
+| `make lp-layout` | the power-recovery derivative from the power-patched synthesis to GDS, as FLOW_VARIANT lp |
+| `make lp-bench`, `make gated-x-sim`, `make gated-proofs` | the bench, the closed-group X simulation and the gated-group proofs on the power-patched RTL, each with a `-fault` twin; `make gated-x-sim-all` forces the read registers too |
+| `make signoff` | rebuilds release 1.0 and then its ECO (release 1.1), and beside them the compact derivative and the power-recovery derivative, and for each runs the project's own checks, the full sign-off with the release bars (nothing may be open) and the hand-off views; `signoff-base`, `signoff-compact`, `signoff-lp` and `signoff-eco` run one each |
