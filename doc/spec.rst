@@ -612,8 +612,8 @@ it while its gate is closed, and a four-state simulation of the bench's runs
 forces every group to X in each cycle after its gate closes and allows no X
 on an output while its valid is high (runs/power.rst). The read and macro
 groups hold by function, so they are proved equal to the ungated design at
-their wrapper's ports and are not forced. 31 of the 41 groups have their
-proof, and the ten others are open.
+their wrapper's ports and are not forced. 33 of the 41 groups have their
+proof, and the eight others are open (runs/power.rst).
 
 The gated design synthesizes to 13,470.7 um2 of standard cells, against
 release 1.1's 13,529.6 um2: the 41 new gates and their enable flops cost less

@@ -150,6 +150,26 @@ SDC's functional port slack lies within 0.49 ps of sign-off's at SS and FF.
 
 The bench passes its 12 runs on the power-patched RTL, and so does the X
 simulation with the 25 groups that loaded on every edge forced (30 s).
+The gated-group proofs pass 33 of the 41 groups: the 24 SRAM groups, the
+cost accumulator's four, rate_stage2 and 3, quant_stage4 and
+wht_forward_column by induction, and forward_column bounded at 23 frames.
+Their three fault twins each give a counterexample::
+
+    FAIL src0_read            enable sram_128x64 at u_src0: counterexample in frame 1
+    FAIL pred_read            enable sram_256x64 at u_pred: counterexample in frame 2
+    FAIL cost_tree3           load cost_acc at u_cost_acc: counterexample in frame 17
+
+y2_serial and y2_final, run last on the committed tool, also gave
+counterexamples (frames 20 and 24, the first after a warm-up of 20)::
+
+    FAIL y2_serial            load y2_unit at u_y2_unit: counterexample in frame 20, by random simulation
+    FAIL y2_final             load y2_unit at u_y2_unit: counterexample in frame 24, by random simulation
+
+They were not decoded in this session. The unit-level proof leaves the Y2
+unit's inputs free, so a start that md_lane's sequencer never makes (a new
+candidate's last DC term while the unit is busy) is one candidate cause; a
+real read of a closed group is the other, and the bench and the X
+simulation, which pass with both groups forced, do not rule it out.
 
 Hold against sign-off
 ---------------------
@@ -209,7 +229,10 @@ congestion-picture``): no gcell above 100%, 3,562 of 90,282 at 90% or more.
 Not checked
 -----------
 
-Ten groups have no finished proof (signoff/pending), the load-group proofs
+Eight groups have no proof (signoff/pending): six stay undecided, and
+y2_serial and y2_final give counterexamples in the first frames after their
+warm-up, which were not decoded in this session and may come from inputs
+that md_lane's sequencer never gives, the load-group proofs
 rest on the unit rules and assumptions of formal/gating/units.tsv, and the
 read registers are shown only by proof, since the bench reads one of them
 while held. The release run of ``make signoff`` from a fresh clone was not

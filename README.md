@@ -98,7 +98,7 @@ macros rest on their typical views and are estimates.
 | bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
 | mutants, drawn on the power-patched design | 85% main draw, 70% control | 24 of 30, control draw passed | not met |
 | closed groups forced to X in the bench's runs | no X on an output while its valid is high | 12 of 12 runs with the 25 groups that loaded on every edge; 8 of 12 with the read registers forced too | met for those groups |
-| a proof for each gated group | every group | 31 of 41 | not met |
+| a proof for each gated group | every group | 33 of 41; 6 undecided, and y2_serial and y2_final with counterexamples not yet decoded | not met |
 
 ### How it is built and checked
 
@@ -119,8 +119,9 @@ global placement and the proofs are left to `make signoff`.
 
 - signoff/pending holds three rows: the derivative's mutant draw (24 of 30,
   26 needed, with the testbench locked), the strict X simulation that also
-  forces the read registers, and the ten gated groups without a finished
-  proof.
+  forces the read registers, and the eight gated groups without a proof,
+  two of them (y2_serial, y2_final) with counterexamples from the unit-level
+  proof that are not yet decoded.
 - Release 1.3 has not been run from a fresh clone with `make signoff`, and
   the derivative is not signed off.
 - The power figures of the macros rest on their Liberty model, which charges
