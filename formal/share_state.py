@@ -33,11 +33,17 @@ def main():
     cells = module["cells"]
     netnames = module["netnames"]
 
+    # new bits start past every bit that a net, a cell or a port uses
     next_bit = 2
-    for net in netnames.values():
+    for net in list(netnames.values()) + list(module["ports"].values()):
         for bit in net["bits"]:
             if isinstance(bit, int):
                 next_bit = max(next_bit, bit + 1)
+    for cell in cells.values():
+        for bits in cell["connections"].values():
+            for bit in bits:
+                if isinstance(bit, int):
+                    next_bit = max(next_bit, bit + 1)
 
     def fresh(count):
         nonlocal next_bit

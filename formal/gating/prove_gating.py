@@ -324,7 +324,13 @@ def tie_start(path, start):
     module = design["modules"]["formal_top"]
     netnames = module["netnames"]
     cells = module["cells"]
-    next_bit = 2 + max(bit for net in netnames.values() for bit in net["bits"] if isinstance(bit, int))
+    # new bits start past every bit in use: the flip-flops that share_state.py
+    # cut from their outputs read bits that no net name lists
+    used = [bit for net in netnames.values() for bit in net["bits"] if isinstance(bit, int)]
+    used += [bit for cell in cells.values() for bits in cell["connections"].values() for bit in bits
+             if isinstance(bit, int)]
+    used += [bit for port in module["ports"].values() for bit in port["bits"] if isinstance(bit, int)]
+    next_bit = 2 + max(used)
     first = netnames["formal_first"]["bits"]
     for register, source in sorted(start.items()):
         own = netnames.get("u_gate." + register)
