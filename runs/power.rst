@@ -165,11 +165,66 @@ counterexamples (frames 20 and 24, the first after a warm-up of 20)::
     FAIL y2_serial            load y2_unit at u_y2_unit: counterexample in frame 20, by random simulation
     FAIL y2_final             load y2_unit at u_y2_unit: counterexample in frame 24, by random simulation
 
-They were not decoded in this session. The unit-level proof leaves the Y2
-unit's inputs free, so a start that md_lane's sequencer never makes (a new
-candidate's last DC term while the unit is busy) is one candidate cause; a
-real read of a closed group is the other, and the bench and the X
-simulation, which pass with both groups forced, do not rule it out.
+Decoding them
+~~~~~~~~~~~~~
+
+Each counterexample was replayed on the proof's AIG with a map of every
+named net (``formal/gating/replay_cex.py PROOF_FOLDER``), which prints the
+nets of the two copies in the order in which they part. Two causes came
+out, one after the other.
+
+The first was in the proof itself. The Y2 unit's start rule ties the enable
+copy ``serial_open`` to ``busy_q`` in the first frame; that step numbered
+its new bit past the net names alone, while the shared-start step before it
+had cut every register from its output onto bits that no net name lists. The
+tie's bit was one of them, so ``u_gate.address_q`` and ``serial_open``
+drove one net, and ``next_set`` read a value that neither register held
+(0x28 where ``set_of`` can only give 0x2c). Both steps now number new bits
+past every bit that a net, cell or port uses; the shared-start step's output
+is unchanged byte for byte on y2_serial's miter, since its input lists every
+bit by name. Run again (``build/gated_proofs_y2``)::
+
+    FAIL y2_serial            load y2_unit at u_y2_unit: counterexample in frame 23, by random simulation
+    FAIL y2_final             load y2_unit at u_y2_unit: counterexample in frame 24, by random simulation
+
+The second came from a reset after the warm-up. With the unit idle and the
+gate closed, the gated quantizer lane holds its last level, while the
+ungated one goes on computing from the shifted-out zeros. A reset opens the
+scratch gate and every level-store gate (their enables include the reset),
+so the stores load the held level in one copy and zero in the other, and
+``final_levels``, compared in every cycle, parts. y2_final parts the same
+way through ``final_dc``. Both outputs hold data that nothing defines after a
+reset, in either design; md_lane reads ``final_levels`` only in a
+macroblock's header push and final pass, and ``final_dc`` only in the final
+pass, after the unit's own passes of that macroblock have rewritten them.
+The Y2 unit's line in formal/gating/units.tsv therefore assumes no reset
+after the first frame. That is an assumption on md_lane's sequencer which no
+check here proves; the bench's reset runs and the X simulation are the only
+evidence for it. Run again (``build/gated_proofs_y2b``)::
+
+    MISS y2_serial            load y2_unit at u_y2_unit: undecided, 20 of 60 frames, not closed by induction (depth 60, warm-up 20, 896 s; ...)
+    MISS y2_final             load y2_unit at u_y2_unit: undecided, 20 of 60 frames, not closed by induction (depth 60, warm-up 20, 894 s; ...)
+
+Neither random simulation nor the bounded search found a difference, but
+the search did not pass the warm-up in its 240 s, so both groups stay open
+with the six other undecided ones.
+
+Sign-off's mutant proofs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off replaces a mutant that a proof shows to change no output. Its help
+gives the proof about a minute and says that ``patience`` multiplies every
+tool's time-out. Each proof of run ``lp_mut2`` (patience 3) ran under a
+20 s CPU limit, and so did each of run ``lp_mut_p10``, the mutant check
+alone with the configuration's patience raised to 10, for example its
+mutants/proofs/proof11.log.cmd::
+
+    prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof11.blif; strash; miter proof.aig; scleanup; &get; &lcorr; &scl; &scorr; &put; dprove ...'
+
+Both runs drew the same 30 mutants and caught the same 24. The column-gate
+and read-gate enables stuck at 1 stay survivors because their proofs are cut
+off, so the row in signoff/pending starts with ``tool:``. No own check
+proves either mutant equal at md_lane's ports.
 
 Hold against sign-off
 ---------------------
@@ -229,11 +284,10 @@ congestion-picture``): no gcell above 100%, 3,562 of 90,282 at 90% or more.
 Not checked
 -----------
 
-Eight groups have no proof (signoff/pending): six stay undecided, and
-y2_serial and y2_final give counterexamples in the first frames after their
-warm-up, which were not decoded in this session and may come from inputs
-that md_lane's sequencer never gives, the load-group proofs
-rest on the unit rules and assumptions of formal/gating/units.tsv, and the
+Eight groups have no proof (signoff/pending): all eight stay undecided,
+the load-group proofs rest on the unit rules and the four assumptions of
+formal/gating/units.tsv (the Y2 unit's, no reset after the start, is one
+that no check here proves), and the
 read registers are shown only by proof, since the bench reads one of them
 while held. The release run of ``make signoff`` from a fresh clone was not
 made for the derivative.
