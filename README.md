@@ -96,9 +96,9 @@ macros rest on their typical views and are estimates.
 | scan shift | every chain | 16 of 16 chains | met |
 | control outputs after reset | none unknown | none unknown, netlist and power-patched RTL | met |
 | bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
-| mutants, drawn on the power-patched design | 85% main draw, 70% control | 24 of 30, control draw passed | not met |
+| mutants, drawn on the power-patched design | 85% main draw, 70% control | 24 of 30, control draw passed; two survivors are gate enables stuck at 1 whose equivalence proofs sign-off cut off at 20 s of CPU (a `tool:` row) | not met |
 | closed groups forced to X in the bench's runs | no X on an output while its valid is high | 12 of 12 runs with the 25 groups that loaded on every edge; 8 of 12 with the read registers forced too | met for those groups |
-| a proof for each gated group | every group | 33 of 41; 6 undecided, and y2_serial and y2_final with counterexamples not yet decoded | not met |
+| a proof for each gated group | every group | 33 of 41; 8 undecided (the Y2 groups' earlier counterexamples came from the proof's start tie and from a reset after the start, runs/power.rst) | not met |
 
 ### How it is built and checked
 
@@ -117,17 +117,27 @@ global placement and the proofs are left to `make signoff`.
 
 ### What stays open
 
-- signoff/pending holds three rows: the derivative's mutant draw (24 of 30,
-  26 needed, with the testbench locked), the strict X simulation that also
-  forces the read registers, and the eight gated groups without a proof,
-  two of them (y2_serial, y2_final) with counterexamples from the unit-level
-  proof that are not yet decoded.
+- signoff/pending holds three rows: the derivative's mutant draw, the strict
+  X simulation that also forces the read registers, and the eight gated
+  groups whose proofs stay undecided.
+- The mutant row is a `tool:` row. Sign-off's help gives its proof that a
+  mutant changes no output about a minute and says that `patience`
+  multiplies every time-out, but each proof ran under a 20 s CPU limit at
+  patience 3 and at patience 10 (runs/power.rst). The column-gate enable of
+  u_fwd_xform and the read-gate enable of u_rate stuck at 1 only add loads
+  while their stage is idle, and stay survivors undecided: 24 of 30 where 26
+  are needed. The draw's other survivors are release 1.2's three and a lost
+  reset in u_recon_path.u_inverse_valid, which the locked bench's reset runs
+  do not reach. No own check proves the two enable mutants equal at
+  md_lane's ports; the nearest stand-ins are make gated-proofs
+  (forward_column bounded at 23 frames at fwd_xform's ports) and make
+  gated-x-sim on the bench's runs.
 - Release 1.3 has not been run from a fresh clone with `make signoff`, and
   the derivative is not signed off.
 - The power figures of the macros rest on their Liberty model, which charges
   the clock pin on every edge, and on the analysis power that sign-off adds.
 - The gated-group proofs rest on unit rules read from md_lane (which outputs
-  are read only while their valid is high) and on three input assumptions,
+  are read only while their valid is high) and on four input assumptions,
   listed in formal/gating/units.tsv; the load-group proofs start from a
   shared arbitrary state after a warm-up, and forward_column is bounded at
   23 frames.
