@@ -203,8 +203,8 @@ budgets, and the cases below are those that were found.
 |     |          | register-matching equivalence check | while its gate is closed, and a          | its fault twin; make      |
 |     |          | fails, and a sequential proof at    | four-state simulation of the bench's     | equivalence-final on the  |
 |     |          | md_lane's ports would not finish.   | runs with each closed group forced to X. | routed netlist            |
-|     |          |                                     | The routed netlist is still proved equal |                           |
-|     |          |                                     | to the patched RTL.                      |                           |
+|     |          |                                     | The routed netlist is still proved equal | (gated-proofs: 33 of 41   |
+|     |          |                                     | to the patched RTL.                      | groups, 8 undecided)      |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
 | P3  | serious  | Registers that load every cycle     | Groups of at least 32 flops, the read    | synthesis area in         |
 |     |          | have no enable mux to give back, so | registers gated in place of their        | runs/power.rst; sign-off  |
