@@ -23,8 +23,12 @@ UNITS = os.path.join(GATING, "units.tsv")
 
 # frames past the unit's latency, so that a stale value has time to reach an output
 MARGIN = 16
+# Limits are CPU seconds of each ABC run, so that a verdict does not depend on
+# how busy the machine is; the wall-clock limit, WALL_FACTOR times longer,
+# only stops a run that stalls.
 TIMEOUT_S = 240
 REDUCE_TIMEOUT_S = 600
+WALL_FACTOR = 4
 
 # The correspondence is proved by induction over as many frames as the unit's
 # latency: a held register differs between the copies while it is not read,
@@ -534,10 +538,11 @@ def prove(group, arguments, found_gate, found_gold, units, out):
         "write_aiger -zinit -map design.aim design.aig",
     ])
 
-    def abc(name, command, timeout=TIMEOUT_S + 60):
+    def abc(name, command, seconds=TIMEOUT_S + 60):
         log = os.path.join(work, name + ".log")
         try:
-            run(["prlimit", "--as=%d" % MEMORY_LIMIT, "yosys-abc", "-c", command], log, work, timeout=timeout)
+            run(["prlimit", "--as=%d" % MEMORY_LIMIT, "--cpu=%d" % seconds, "--core=0", "yosys-abc", "-c", command],
+                log, work, timeout=WALL_FACTOR * seconds)
         except subprocess.TimeoutExpired:
             pass
         return open(log).read()
