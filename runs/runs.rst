@@ -47,6 +47,8 @@ power, widened cap          36e1d7a  sign-off 80,529 syn   +19.8    0     5.9   
                                               100,698 pl
 power, final                36e1d7a  sign-off 80,529 syn   +23.7    0     7.6   1        0       16,729
                                               100,291 pl
+release 1.3 (derivative)    36e1d7a  FAIL     80,529 syn   +23.7    0     7.6   1        0       16,729
+                                              100,291 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -68,3 +70,4 @@ Records
    compact
    release_1_2
    power
+   release_1_3

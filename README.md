@@ -10,14 +10,18 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![md_lane after routing (closure pass): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is commit 4b545fa. A
+**Status: release 1.2, signed off; release 1.3 made, with its power-recovery
+derivative not signed off.** Release 1.2 is commit 4b545fa. A
 fresh clone of it with an empty build folder ran `make signoff` in
 154 minutes and ended in SIGNOFF PASS with the release bars for all
 three configurations: release 1.0 rebuilt as before, the functional ECO of
 release 1.1 on release 1.0's final database, and the compact derivative
-(record in runs/release_1_2.rst). The power-recovery derivative, planned as
-release 1.3, is built and checked and draws 40.67 mW against 66.70 mW, but
-is not signed off (see its section below). The compact derivative is release 1.1's
+(record in runs/release_1_2.rst). Release 1.3 is commit 6fd8622: a fresh
+clone of it ran `make signoff` in 186 minutes, rebuilt all four
+configurations and ended in SIGNOFF PASS for releases 1.0, 1.1 and 1.2 and
+in SIGNOFF FAIL for the power-recovery derivative, on its mutant draw alone
+(runs/release_1_3.rst). The derivative draws 40.67 mW against 66.70 mW and
+passes every other sign-off check, but is not signed off (see its section below). The compact derivative is release 1.1's
 design laid out again on a die of 29,416.6 um2, 15.7% below the 34,914.6 um2
 of releases 1.0 and 1.1, with the same RTL, function, clocks, ports and
 limits. Release 1.1 differs from release 1.0 in the register file alone:
@@ -33,21 +37,25 @@ ceiling. Five mutants survive sign-off's draw in every release: two of them
 are proved equal to the RTL at md_lane's ports, and three stay open
 (runs/mutant_proofs.rst).
 
-## Release 1.3, in progress: the power-recovery derivative
+## Release 1.3: the power-recovery derivative, not signed off
 
 The power-recovery derivative is release 1.2's design and outline with the
 SRAM macros' clocks and idle pipeline registers gated (doc/spec.rst, section
-Power-recovery derivative; runs/power.rst). It is built and checked, but not
-released: its sign-off fails on the mutant draw alone (24 of 30 caught, 26
-needed, with the testbench locked), and `make signoff` has not been run from a
-fresh clone for it.
+Power-recovery derivative; runs/power.rst). Release 1.3 rebuilds it beside
+releases 1.0, 1.1 and 1.2. Its sign-off fails on the mutant draw alone (24 of
+30 caught, 26 needed): two of the survivors stand because sign-off cut off
+their equivalence proofs (a `tool:` row in signoff/pending), and the
+testbench is locked.
 
 | item | value |
 |---|---|
+| release commit | 6fd8622 (later commits change the gated-group proofs' time limits and the records only) |
+| run | "release 1.3" in runs/ (runs/release_1_3.rst): `make signoff` in a fresh clone, 2026-12-25, 186 minutes (20:33:40 to 23:40:07 UTC), exit 2 |
+| verdict | SIGNOFF PASS with `--release` for signoff/md_lane.toml, signoff/md_lane_eco1.toml and signoff/md_lane_compact.toml; SIGNOFF FAIL for signoff/md_lane_lp.toml, 28 checks passed, mutants failed |
 | configuration | signoff/md_lane_lp.toml, with the locked md_lane_lp limits (release 1.2's, and power_mw at most 45) |
 | RTL | release 1.1's patched sources with lp/rtl.patch: 41 clock gates, listed with their registers in lp/gated_groups.tsv |
 | layout | the full flow from the power-patched synthesis with release 1.2's settings, outline and plan (flow/lp/config.mk), FLOW_VARIANT lp |
-| last sign-off | run "power, final" in runs/ (runs/power.rst): `signoff run signoff/md_lane_lp.toml --record`, 27 checks passed and mutants stopped by a full disk; run again alone, mutants 24 of 30, open in signoff/pending |
+| sign-off with `--record` | run "power, final" in runs/ (runs/power.rst): 27 checks passed and mutants stopped by a full disk; run again alone, mutants 24 of 30, open in signoff/pending; the release run's sign-off gave the same figures |
 | power saved | 26.03 mW a lane against release 1.2 (66.70 to 40.67 mW at the bench workload, TT), 52.1 mW for the two lanes of an SoC; the macros' share is an estimate of their Liberty model |
 
 ![the power-recovery layout after routing: release 1.2's macro plan and die](doc/images/md_lane_lp.png)
@@ -117,9 +125,10 @@ global placement and the proofs are left to `make signoff`.
 
 ### What stays open
 
-- signoff/pending holds three rows: the derivative's mutant draw, the strict
-  X simulation that also forces the read registers, and the eight gated
-  groups whose proofs stay undecided.
+- signoff/pending holds four rows: the derivative's mutant draw, the strict
+  X simulation that also forces the read registers, the eight gated groups
+  whose proofs stay undecided, and the global route's one gcell edge over
+  capacity.
 - The mutant row is a `tool:` row. Sign-off's help gives its proof that a
   mutant changes no output about a minute and says that `patience`
   multiplies every time-out, but each proof ran under a 20 s CPU limit at
@@ -132,8 +141,11 @@ global placement and the proofs are left to `make signoff`.
   md_lane's ports; the nearest stand-ins are make gated-proofs
   (forward_column bounded at 23 frames at fwd_xform's ports) and make
   gated-x-sim on the bench's runs.
-- Release 1.3 has not been run from a fresh clone with `make signoff`, and
-  the derivative is not signed off.
+- The derivative is not signed off: release 1.3's `make signoff` ends in
+  SIGNOFF FAIL for it, and so exits 2. In that run the gated-group proofs
+  passed 32 of 41, since quant_stage4 ran out of wall time beside three
+  sign-off runs; the proofs now have CPU-time limits, and quant_stage4 is
+  proved again (runs/release_1_3.rst).
 - The power figures of the macros rest on their Liberty model, which charges
   the clock pin on every edge, and on the analysis power that sign-off adds.
 - The gated-group proofs rest on unit rules read from md_lane (which outputs
