@@ -209,6 +209,16 @@ Neither random simulation nor the bounded search found a difference, but
 the search did not pass the warm-up in its 240 s, so both groups stay open
 with the six other undecided ones.
 
+All 41 groups run again at commit e868e5e, where each ABC run has a limit in
+CPU seconds in place of wall time, eight proofs side by side
+(``build/gated_proofs_e868``)::
+
+    26 proofs for 41 groups
+    33 passed, 8 failed
+
+The 33 are the groups given above; the eight misses are undecided (2 to 20 of
+19 to 60 frames in 270 to 912 s), and none gives a counterexample.
+
 Sign-off's mutant proofs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
