@@ -8,7 +8,7 @@ PYTHON         ?= python3
   reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
   signoff-ci ci clean compact-layout signoff-compact ci-compact compact-early congestion-picture \
   lp-layout signoff-lp lp-bench gated-x-sim gated-x-sim-fault gated-x-sim-all \
-  gated-proofs gated-proofs-fault
+  gated-proofs gated-proofs-fault reset-proofs
 
 all: layout
 
@@ -97,6 +97,24 @@ mutant-proofs-fault:
 # the proofs that do not close; this target fails until they do
 mutant-proofs-open:
 	$(PYTHON) formal/prove.py $(MUTANT_PROOFS_OPEN)
+
+# the START outcome changes only as its acknowledge rises (formal/resets)
+RESET_PROOFS  = build/reset_proofs
+RESET_SOURCES ?= .
+
+define reset_proof
+	rm -rf $(RESET_PROOFS)/$(1)
+	mkdir -p $(RESET_PROOFS)/$(1)/src/tb
+	cp -r $(RESET_SOURCES)/rtl $(RESET_PROOFS)/$(1)/src/
+	cp -r $(RESET_SOURCES)/tb/models $(RESET_PROOFS)/$(1)/src/tb/
+	$(if $(2),cd $(RESET_PROOFS)/$(1)/src && patch -p1 -s < $(CURDIR)/$(2))
+	cp formal/resets/* $(RESET_PROOFS)/$(1)/
+endef
+
+reset-proofs:
+	$(call reset_proof,pass,)
+	cd $(RESET_PROOFS)/pass && sby -f resets.sby > sby.log 2>&1 || { grep -h 'DONE\|failed assertion' sby.log; exit 1; }
+	grep -h 'DONE' $(RESET_PROOFS)/pass/sby.log
 
 # every stage from a clean checkout, in order
 layout:

@@ -51,7 +51,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -110,6 +110,11 @@ reason = "the core reset pin, synchronized on both edges by reset_sync"
 
 [[crossing]]
 scheme = "reset"
+from = ["hresetn"]
+reason = "the fabric reset pin, asserted at any time against hclk and released on an hclk edge"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_ahb_regs.fabric_reset_q", "u_ahb_regs.u_shadow.reset_level_q"]
 reason = "each domain's reset level, synchronized into the other domain so that it clears its half of every handshake"
 
