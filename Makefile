@@ -8,7 +8,7 @@ PYTHON         ?= python3
   reset-four-state reset-four-state-fault mutant-proofs mutant-proofs-fault mutant-proofs-open layout picture eco-picture signoff signoff-base signoff-eco reset-four-state-patched eco-cases-check \
   signoff-ci ci clean compact-layout signoff-compact ci-compact compact-early congestion-picture \
   lp-layout signoff-lp lp-bench gated-x-sim gated-x-sim-fault gated-x-sim-all \
-  gated-proofs gated-proofs-fault reset-proofs
+  gated-proofs gated-proofs-fault reset-proofs reset-proofs-fault
 
 all: layout
 
@@ -98,7 +98,9 @@ mutant-proofs-fault:
 mutant-proofs-open:
 	$(PYTHON) formal/prove.py $(MUTANT_PROOFS_OPEN)
 
-# the START outcome changes only as its acknowledge rises (formal/resets)
+# the register file's fabric reset rises only with an hclk edge, and the START
+# outcome changes only as its acknowledge rises (formal/resets); each fault
+# patch must fail its own proof
 RESET_PROOFS  = build/reset_proofs
 RESET_SOURCES ?= .
 
@@ -115,6 +117,14 @@ reset-proofs:
 	$(call reset_proof,pass,)
 	cd $(RESET_PROOFS)/pass && sby -f resets.sby > sby.log 2>&1 || { grep -h 'DONE\|failed assertion' sby.log; exit 1; }
 	grep -h 'DONE' $(RESET_PROOFS)/pass/sby.log
+
+reset-proofs-fault:
+	$(call reset_proof,raw,tests/cases/fabric_reset_raw.patch)
+	! (cd $(RESET_PROOFS)/raw && sby -f resets.sby fabric_reset > sby.log 2>&1)
+	grep '\[resets_fabric_reset\] DONE (FAIL' $(RESET_PROOFS)/raw/sby.log
+	$(call reset_proof,start,tests/cases/start_ok_core_reset.patch)
+	! (cd $(RESET_PROOFS)/start && sby -f resets.sby start_outcome > sby.log 2>&1)
+	grep '\[resets_start_outcome\] DONE (FAIL' $(RESET_PROOFS)/start/sby.log
 
 # every stage from a clean checkout, in order
 layout:

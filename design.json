@@ -6,6 +6,7 @@
     "rtl/clock_gate.v",
     "rtl/cost_acc.v",
     "rtl/delay_line.v",
+    "rtl/fabric_reset_sync.v",
     "rtl/fwd_xform.v",
     "rtl/gated_delay.v",
     "rtl/intra_pred.v",
@@ -18,6 +19,7 @@
     "rtl/quant_lane.v",
     "rtl/rate_est.v",
     "rtl/recon_path.v",
+    "rtl/reset_gate.v",
     "rtl/reset_mux.v",
     "rtl/reset_sync.v",
     "rtl/sram_128x64.v",

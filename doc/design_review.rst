@@ -23,9 +23,9 @@ First round
 |     |          | the above and left submodes, which  | a mode per frame, and the key-frame      | agree with one cost a     |
 |     |          | fit neither u_rate nor the flops.   | submode rate is an estimate.             | submode                   |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
-| R3  | serious  | hresetn through a synchronizer      | ahb_regs uses hresetn directly as its    | bus: write and read in    |
-|     |          | keeps ahb_regs in reset two cycles  | synchronous reset.                       | the first hclk cycle      |
-|     |          | after the bus, so a first write is  |                                          | after hresetn             |
+| R3  | serious  | hresetn through a synchronizer      | The release of hresetn reaches ahb_regs  | bus: write and read in    |
+|     |          | keeps ahb_regs in reset two cycles  | at once through a kept gate; only its    | the first hclk cycle      |
+|     |          | after the bus, so a first write is  | assertion is synchronized (F1).          | after hresetn             |
 |     |          | lost.                               |                                          |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
 | R4  | serious  | Gated flops see no edge during a    | Each clock gate's enable is its enable   | four-state reset          |
@@ -227,4 +227,31 @@ budgets, and the cases below are those that were found.
 |     |          | on a condition taken from the port  | phase) are left as they are.             | (backpressure, bus,       |
 |     |          | cannot take its enable from a flop  |                                          | malformed)                |
 |     |          | without missing the first transfer. |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+
+Fabric reset and START outcome
+------------------------------
+
+Two faults of the register file's reset and crossing logic, present in
+releases 1.0 to 1.3, are answered in every configuration by the change below.
+
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| id  | severity | failing case                        | fix                                      | covered by                |
++=====+==========+=====================================+==========================================+===========================+
+| F1  | serious  | hresetn falls tens of picoseconds   | fabric_reset_sync: the assertion passes  | make reset-proofs (the    |
+|     |          | before the hclk edge that completes | a two-flop synchronizer and a kept gate  | reset rises only with an  |
+|     |          | a word-7 write. The staging flops,  | that it holds low, the release passes    | hclk edge) with its fault |
+|     |          | staging_row, row_req and            | the gate at once and clears the          | twin; sign-off crossings  |
+|     |          | fabric_reset_q sample it on         | synchronizer. No register, enable or     | with hresetn asynchronous |
+|     |          | different paths, and the core       | crossing reads the pin. Minimum length   | (633 raw paths before,    |
+|     |          | writes a torn row, possibly to the  | 10 hclk cycles.                          | none after); resets and   |
+|     |          | wrong address. A START copy can     |                                          | reset_sweep: hresetn      |
+|     |          | pass its check on cleared values.   |                                          | between hclk edges        |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| F2  | serious  | A core reset one or two clk cycles  | The START outcome has no reset and       | make reset-proofs (the    |
+|     |          | after the core confirms a START     | changes only as the acknowledge rises.   | outcome changes only with |
+|     |          | clears start_ok_q while hclk still  | A core reset never sets START_ERR.       | the acknowledge's rise)   |
+|     |          | reads it behind the acknowledge's   |                                          | with its fault twin       |
+|     |          | synchronizer, so irq and IRQ_STATUS |                                          |                           |
+|     |          | can disagree for a cycle.           |                                          |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+

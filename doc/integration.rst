@@ -147,7 +147,9 @@ pins                                         direction edge  layer       clock
 ============================================ ========= ===== =========== =====
 
 Chain 15 of ``scan_in`` and ``scan_out`` is on ``hclk``. ``rst_n`` is
-asynchronous and enters through a two-flop synchronizer.
+asynchronous and enters through a two-flop synchronizer. The assertion of
+``hresetn`` is asynchronous and enters through a two-flop synchronizer, and
+its release is timed as an ``hclk`` input.
 
 Clocks and resets
 -----------------
@@ -155,9 +157,11 @@ Clocks and resets
 ``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz, with no phase relation. Both
 enter on the north edge. The block needs no relation between them, since every
 crossing is a four-phase handshake. ``rst_n`` may be asserted and released at
-any time, for at least 16 cycles of ``clk``. ``hresetn`` must be released on an
-``hclk`` edge, as AHB-Lite requires, and asserted for at least 8 cycles of
-``hclk``. During scan shift both clocks run at 100 MHz, ``scan_en`` and
+any time, for at least 16 cycles of ``clk``. ``hresetn`` may be asserted at
+any time, must be released on an ``hclk`` edge, as AHB-Lite requires, and is
+held low for at least 10 cycles of ``hclk`` and high across at least one
+rising edge of ``hclk`` between two assertions. The register file takes its
+reset values at the third rising edge of ``hclk`` that sees it low. During scan shift both clocks run at 100 MHz, ``scan_en`` and
 ``test_mode`` are high, and the 16 chains run from ``scan_in`` to
 ``scan_out`` (chain 15 on ``hclk``, chains 0 to 14 on ``clk``). A scan chain
 passes through inverting scan flops, so a chain's output is its input

@@ -15,7 +15,7 @@ port                      dir width clock function
 clk                       in  1           core clock, 1.0 GHz
 hclk                      in  1           fabric clock, 500 MHz, asynchronous to clk
 rst_n                     in  1           core reset, active low, asynchronous
-hresetn                   in  1     hclk  fabric reset, active low, released on an hclk edge
+hresetn                   in  1     hclk  fabric reset, active low, asserted at any time, released on an hclk edge
 ms_src_valid              in  1     clk   source beat valid
 ms_src_ready              out 1     clk   source beat accepted
 ms_src_data               in  64    clk   eight source pixels
@@ -275,8 +275,15 @@ rst_n during a row transfer                         the row may or may not be wr
 rst_n during a START transfer or a frame            the START or the frame is abandoned and no
                                                     frame runs after the reset; STATUS shows
                                                     CORE_RESET alone, then 0; FRAME_DONE is
-                                                    not set, and START_ERR is set where the
-                                                    reset meets the core's confirmation
+                                                    not set. The reset never sets START_ERR:
+                                                    a START that the core has not yet taken,
+                                                    or is copying and checking, is dropped
+                                                    without an answer, and one that it has
+                                                    confirmed is abandoned with its frame.
+                                                    A START that the core refused just
+                                                    before the reset sets START_ERR if the
+                                                    refusal reaches hclk before CORE_RESET
+                                                    does; that order is free
 rst_n in mid-traffic                                ready and valid drop at the first edge of
                                                     the synchronized reset; no beat is taken
                                                     or offered until the lane is idle again
@@ -290,8 +297,13 @@ sub-word or misaligned transfer while ROW_PENDING   two-cycle ERROR response at 
                                                     is acknowledged as usual
 sub-word or misaligned transfer taken in the cycle  two-cycle ERROR response; the word write
 that completes a word write                         completes as usual
-sub-word or misaligned transfer while ``hresetn``   OKAY with no wait state, and nothing
-is low                                              changes, as for a word transfer then
+transfer while ``hresetn`` is low, up to the        taken as if ``hresetn`` were high; the
+second rising edge of ``hclk`` that sees it low     register file takes its reset values at
+                                                    the third such edge, which ends a
+                                                    transfer in its data phase
+transfer while ``hresetn`` is low, from the third   OKAY with no wait state, and nothing
+rising edge of ``hclk`` that sees it low            changes, for word and sub-word transfers
+                                                    alike
 sub-word or misaligned transfer in the first cycle  two-cycle ERROR response, nothing changes
 after ``hresetn`` or ``rst_n`` is released
 =================================================== =============================================

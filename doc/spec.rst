@@ -458,11 +458,16 @@ clears the ready and valid output flops at a clock edge, and the rest of the
 core is reset one cycle later, so no beat is taken or offered while the logic
 behind a port is in reset and no port output changes between clock edges. In
 ``test_mode`` the synchronizer is bypassed so that the tester controls the
-reset. ``hresetn`` is released on an ``hclk`` edge by the AHB system, so
-``ahb_regs`` uses it directly as its synchronous reset and accepts a transfer
-in the first cycle after it rises. Each clock gate's enable is its functional
-enable OR its domain's reset, so gated flops see a clock edge while reset is
-held.
+reset. ``hresetn`` may be asserted at any time but is released on an
+``hclk`` edge by the AHB system. ``fabric_reset_sync`` passes the assertion
+through a two-flop synchronizer and a kept gate that the synchronizer holds
+low, so the register file takes its reset values at the third rising edge of
+``hclk`` that sees ``hresetn`` low, and no register, clock-gate enable or
+crossing sees the pin change between edges. The release passes the gate at
+once, so a transfer in the first cycle after ``hresetn`` rises is served, and
+it clears the synchronizer at the next edge. In ``test_mode`` the pin drives
+the reset directly. Each clock gate's enable is its functional enable OR its
+domain's reset, so gated flops see a clock edge while reset is held.
 
 ========= ======================= ==========================================
 reset     minimum length          what it does alone
@@ -478,7 +483,7 @@ rst_n     16 cycles of clk        The lane returns to idle: the frame in
                                   or START handshake, and rejects START and
                                   rate-table writes with ERROR until the
                                   core is out of reset.
-hresetn   8 cycles of hclk        ahb_regs returns to its reset values and
+hresetn   10 cycles of hclk       ahb_regs returns to its reset values and
                                   drops irq. The core clears its half of
                                   every handshake. A START whose copy has
                                   not yet been confirmed is cancelled (see
@@ -488,7 +493,10 @@ hresetn   8 cycles of hclk        ahb_regs returns to its reset values and
 ========= ======================= ==========================================
 
 The minimum lengths cover the two-flop synchronizers in both directions, the
-reset pipeline of the core, the clock-gate latches and one gated edge. Both
+reset pipeline of the core, the clock-gate latches and one gated edge, and
+for ``hresetn`` the two edges of its own synchronizer. ``hresetn`` must stay
+high across at least one rising edge of ``hclk`` after its release before it
+is asserted again, so that the release has cleared that synchronizer. Both
 resets may be asserted together, in any order.
 
 A START request is confirmed by the core only after the copy: it copies the
@@ -497,6 +505,13 @@ request, waits four cycles of ``clk``, and starts the frame only if the
 synchronized fabric reset has not been asserted since the request was seen.
 Otherwise the copy is discarded and no frame starts. So a frame never starts
 on reset values or on a mix of old and new values.
+
+The core's answer to a START (confirmed, or refused while busy or with a row
+in flight) is written in the cycle in which its acknowledge rises and has no
+reset, because the register file reads it while the acknowledge's
+synchronized copy is high, which can outlast a core reset by two ``hclk``
+edges. A core reset gives no answer of its own, so it never sets START_ERR
+(doc/interface.rst, Requests that meet).
 
 Scan and clock gating
 ---------------------

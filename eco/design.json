@@ -6,6 +6,7 @@
     "build/eco/src/rtl/clock_gate.v",
     "build/eco/src/rtl/cost_acc.v",
     "build/eco/src/rtl/delay_line.v",
+    "build/eco/src/rtl/fabric_reset_sync.v",
     "build/eco/src/rtl/fwd_xform.v",
     "build/eco/src/rtl/gated_delay.v",
     "build/eco/src/rtl/intra_pred.v",
@@ -18,6 +19,7 @@
     "build/eco/src/rtl/quant_lane.v",
     "build/eco/src/rtl/rate_est.v",
     "build/eco/src/rtl/recon_path.v",
+    "build/eco/src/rtl/reset_gate.v",
     "build/eco/src/rtl/reset_mux.v",
     "build/eco/src/rtl/reset_sync.v",
     "build/eco/src/rtl/sram_128x64.v",

@@ -10,7 +10,7 @@
  
      localparam [9:0] WORD_ID = 10'd0;
      localparam [9:0] WORD_CTRL = 10'd1;
-@@ -138,6 +139,11 @@
+@@ -136,6 +137,11 @@
      wire       address_write = address_take & ahb_hwrite;
      wire       address_read = address_take & ~ahb_hwrite;
  
@@ -21,8 +21,8 @@
 +
      wire waiting = data_phase & ~hreadyout_q & ~hresp_q;
      wire error_first = data_phase & ~hreadyout_q & hresp_q;
-     wire write_final = data_phase & hreadyout_q & ~hresp_q & hresetn;
-@@ -233,12 +239,12 @@
+     wire write_final = data_phase & hreadyout_q & ~hresp_q & ~fabric_reset;
+@@ -231,12 +237,12 @@
          end else if (address_write) begin
              data_phase <= 1'b1;
              data_word <= address_word;
@@ -40,7 +40,7 @@
          end else if (error_first) begin
              hreadyout_q <= 1'b1;
          end else if (ctrl_error | window_error) begin
-@@ -280,7 +286,7 @@
+@@ -278,7 +284,7 @@
      reg [3:0] irq_enable;
      reg       irq_q;
  

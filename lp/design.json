@@ -6,6 +6,7 @@
     "build/lp/src/rtl/clock_gate.v",
     "build/lp/src/rtl/cost_acc.v",
     "build/lp/src/rtl/delay_line.v",
+    "build/lp/src/rtl/fabric_reset_sync.v",
     "build/lp/src/rtl/fwd_xform.v",
     "build/lp/src/rtl/gated_delay.v",
     "build/lp/src/rtl/intra_pred.v",
@@ -18,6 +19,7 @@
     "build/lp/src/rtl/quant_lane.v",
     "build/lp/src/rtl/rate_est.v",
     "build/lp/src/rtl/recon_path.v",
+    "build/lp/src/rtl/reset_gate.v",
     "build/lp/src/rtl/reset_mux.v",
     "build/lp/src/rtl/reset_sync.v",
     "build/lp/src/rtl/sram_128x64.v",

@@ -1,6 +1,6 @@
 module ahb_regs (
     input  wire         hclk,
-    input  wire         hresetn,
+    input  wire         fabric_reset,
     input  wire         scan_en,
     input  wire         ahb_hsel,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -53,8 +53,6 @@ module ahb_regs (
     localparam [9:0] WORD_DQ_FIRST = 10'd14;
     localparam [9:0] WORD_PERF_MB = 10'd17;
     localparam [9:0] WORD_PERF_RECON = 10'd18;
-
-    wire fabric_reset = ~hresetn;
 
     // registered copy of the fabric reset for the clk side
     reg fabric_reset_q;
@@ -140,7 +138,7 @@ module ahb_regs (
 
     wire waiting = data_phase & ~hreadyout_q & ~hresp_q;
     wire error_first = data_phase & ~hreadyout_q & hresp_q;
-    wire write_final = data_phase & hreadyout_q & ~hresp_q & hresetn;
+    wire write_final = data_phase & hreadyout_q & ~hresp_q & ~fabric_reset;
 
     wire data_ctrl = data_word == WORD_CTRL;
     wire data_window = data_word[9];
@@ -300,7 +298,7 @@ module ahb_regs (
     end
 
     // configuration writes through clock gates
-    wire [31:0] config_data = ahb_hwdata & {32{hresetn}};
+    wire [31:0] config_data = ahb_hwdata & {32{~fabric_reset}};
     wire        frame_size_gclk;
     wire        lambda_gclk;
     wire [5:0]  quant_gclk;

@@ -116,7 +116,6 @@ module cfg_shadow (
             start_state <= START_IDLE;
             check_count <= 2'd0;
             start_ack_q <= 1'b0;
-            start_ok_q <= 1'b0;
             frame_start_q <= 1'b0;
         end else begin
             frame_start_q <= start_confirm;
@@ -128,7 +127,6 @@ module cfg_shadow (
                     end else if (start_refuse) begin
                         start_state <= START_ACK;
                         start_ack_q <= 1'b1;
-                        start_ok_q <= 1'b0;
                     end
                 end
                 START_CHECK: begin
@@ -139,7 +137,6 @@ module cfg_shadow (
                     end else if (start_confirm) begin
                         start_state <= START_ACK;
                         start_ack_q <= 1'b1;
-                        start_ok_q <= 1'b1;
                     end
                 end
                 default: begin
@@ -149,6 +146,17 @@ module cfg_shadow (
                     end
                 end
             endcase
+        end
+    end
+
+    // The outcome changes only with the rise of the acknowledge and has no
+    // reset, because hclk reads it while the acknowledge's synchronized copy
+    // is high, which lasts up to two hclk edges past a core reset.
+    wire start_answer = ~core_reset & (start_confirm | ((start_state == START_IDLE) & start_refuse));
+
+    always @(posedge clk) begin
+        if (start_answer) begin
+            start_ok_q <= start_confirm;
         end
     end
 

@@ -87,6 +87,15 @@ module md_lane #(
         .core_reset (core_reset)
     );
 
+    wire         fabric_reset;
+
+    fabric_reset_sync u_fabric_reset_sync (
+        .hclk         (hclk),
+        .hresetn      (hresetn),
+        .test_mode    (test_mode),
+        .fabric_reset (fabric_reset)
+    );
+
     // register file
     wire         frame_start;
     wire [7:0]   cfg_width;
@@ -112,7 +121,7 @@ module md_lane #(
 
     ahb_regs u_ahb_regs (
         .hclk          (hclk),
-        .hresetn       (hresetn),
+        .fabric_reset  (fabric_reset),
         .scan_en       (scan_en),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),

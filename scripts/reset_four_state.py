@@ -231,7 +231,7 @@ def main():
     parser.add_argument("--sources", default=ROOT, help="folder whose tb/sim_files.f names the RTL")
     parser.add_argument("--rst-cycles", type=int, default=16, help="clk edges that see rst_n low")
     parser.add_argument("--rst-offset", type=float, default=0.3, help="ns from that clk edge to the release")
-    parser.add_argument("--hreset-cycles", type=int, default=8, help="hclk edges that see hresetn low")
+    parser.add_argument("--hreset-cycles", type=int, default=10, help="hclk edges that see hresetn low")
     parser.add_argument("--hclk-offset", type=float, default=0.3, help="ns from time 0 to the first hclk edge")
     parser.add_argument("--after", type=int, default=500, help="clk cycles watched after the release of rst_n")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")

@@ -110,9 +110,21 @@ from = ["rst_n"]
 reason = "the core reset pin, synchronized on both edges by reset_sync"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["hresetn"]
-reason = "the fabric reset pin, asserted at any time against hclk and released on an hclk edge"
+to = ["u_fabric_reset_sync.u_sync.stage2", "u_ahb_regs.fabric_reset_q", "u_ahb_regs.u_sync_start_ack.stage*", "u_ahb_regs.u_sync_row_ack.stage*", "u_ahb_regs.u_sync_done_req.stage*", "u_ahb_regs.u_sync_error_req.stage*"]
+reason = "registers that take the fabric reset as data: the second stage of its synchronizer, which the release clears and which an assertion cannot change while the first stage is low, and, past the kept gate of fabric_reset_sync that the synchronizer holds low until an assertion has passed through it, the reset's copy for the clk side and the clears of the four synchronizers from clk; make reset-proofs shows that the reset rises only with an hclk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.u_sync.stage1"]
+reason = "the assertion of the fabric reset pin, through a two-flop synchronizer that the pin's release clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hresetn"]
+reason = "the fabric reset pin reaches the register file only through the kept gate of fabric_reset_sync, which the synchronizer of its assertion holds low; the release is synchronous to hclk and timed"
 
 [[crossing]]
 scheme = "reset"
@@ -135,7 +147,7 @@ reason = "the staged rate-table row, taken on the synchronized row request and h
 scheme = "qualified"
 from = ["u_ahb_regs.u_shadow.perf_recon_q", "u_ahb_regs.u_shadow.perf_mb_q", "u_ahb_regs.u_shadow.start_ok_q"]
 to = ["u_ahb_regs.perf_recon_q", "u_ahb_regs.perf_mb_q", "u_ahb_regs.busy_flag", "u_ahb_regs.hrdata_q", "u_ahb_regs.irq_q", "u_ahb_regs.irq_status"]
-reason = "performance figures held with the frame-done request, and the START outcome held with the START acknowledge, read on hclk after the synchronized handshake"
+reason = "performance figures held with the frame-done request, and the START outcome, which changes only as the START acknowledge rises and keeps its value through a core reset (make reset-proofs), read on hclk while the synchronized handshake is high"
 
 # AHB-Lite input that the register file does not decode
 [[allow]]

@@ -15,13 +15,13 @@
         end
     end
 
-    // hresetn: low at power-up, and low for at least 8 hclk ticks each time
+    // fabric reset: high at power-up, and high for at least 8 hclk ticks each time
     reg [3:0] low_ticks = 4'd0;
     reg       fabric_started = 1'b0;
 
     always @(posedge clock) begin
         if (hclk_tick) begin
-            low_ticks <= hresetn ? 4'd0 : ((low_ticks == 4'd8) ? 4'd8 : low_ticks + 4'd1);
+            low_ticks <= !fabric_reset ? 4'd0 : ((low_ticks == 4'd8) ? 4'd8 : low_ticks + 4'd1);
             if (low_ticks == 4'd8) begin
                 fabric_started <= 1'b1;
             end
@@ -30,9 +30,9 @@
 
     always @* begin
         if (!fabric_started) begin
-            assume (!hresetn);
+            assume (fabric_reset);
         end
-        if (hclk_tick && hresetn) begin
+        if (hclk_tick && !fabric_reset) begin
             assume (low_ticks == 4'd0 || low_ticks == 4'd8);
         end
     end
