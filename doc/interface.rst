@@ -70,7 +70,9 @@ Motion-search prediction stream
 The prediction stream carries, for each macroblock, its inter candidates:
 each a header beat (``ms_pred_header`` high) followed by 48 prediction beats
 in the source's layout. A macroblock without candidates sends one header
-marked empty and no beats.
+marked empty and no beats. ``ms_pred_header`` is ignored on the 48 beats that
+follow a header. A beat without it where a header is due is dropped, and
+HDR_ERR is not set.
 
 ========= ========= =================================================
 bits      field     meaning
@@ -107,15 +109,19 @@ When a set closes E advances to the next macroblock. Once the set of the
 frame's last macroblock has closed, the prediction stream is not accepted
 (ready low) until the next START. Inter candidates are numbered in the order
 in which they were accepted into their set, so dropped headers take no
-number. A fourth candidate of one
-macroblock therefore finds its set closed and is dropped, a missing last flag
-is repaired by the next macroblock's header, and a stream that ends with an
-open set on the frame's last macroblock is closed by any header with an index
-of W x H or more. A faulty stream never deadlocks the slots or the frame.
+number. A fourth candidate of any macroblock but the frame's last therefore
+finds its set closed and is dropped, a missing last flag is repaired by the
+next macroblock's header, and a stream that ends with an open set on the
+frame's last macroblock is closed by any header with an index of W x H or
+more. Once the set of the frame's last macroblock has closed, the producer
+must send nothing more for that frame: the port holds it, and the next START
+takes it as that frame's stream, since a header carries no frame number. A
+faulty stream never deadlocks the slots or the frame.
 
-Each candidate takes one of the four slots of u_pred. The port holds a header
-(ready low) until a slot is free and until the queue of closed sets, two
-macroblocks deep, has room. Slots of macroblock n are freed when they are no
+Each candidate takes one of the four slots of u_pred. The port takes a header
+and then holds the stream (ready low) until it has acted on it, which waits
+for a free slot and for room in the queue of closed sets, two macroblocks
+deep. HDR_ERR is set when the port acts on the header. Slots of macroblock n are freed when they are no
 longer needed: every inter candidate but the cheapest at the end of phase C,
 and the cheapest at the end of its final pass. The predictions of macroblock
 n+1 are therefore written only into slots that n no longer needs. The order
@@ -177,7 +183,9 @@ The register file is an AHB-Lite slave on ``hclk``. A transfer is taken when
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Only 32-bit word
 transfers to word addresses are served: ``hsize`` of 2 (word) and
 ``haddr[1:0]`` of 0, to the word at ``haddr[11:2]``. Word reads complete with
-no wait state. Unmapped addresses read 0 and ignore word writes, with an OKAY
+no wait state. A word write to CTRL takes one wait state before its response,
+OKAY or ERROR, and other word writes take none except as listed under
+Requests that meet. Unmapped addresses read 0 and ignore word writes, with an OKAY
 response.
 
 Sub-word and misaligned transfers
@@ -220,15 +228,21 @@ address register     access fields
 0x040   DQ_UV        RW     as DQ_Y1
 0x044   PERF_MB      RO     bits 15 to 0: the most clk cycles between the starts
                             of two consecutive macroblock evaluations in the
-                            last frame (0 for a one-macroblock frame)
+                            last frame (0 for a one-macroblock frame),
+                            saturating at 0xFFFF
 0x048   PERF_RECON   RO     bits 7 to 0: the longest intra 4x4 reconstruction
-                            loop L of the last frame, in clk cycles
+                            loop L of the last frame, in clk cycles,
+                            saturating at 0xFF
 0x800   RATE window  WO     word w of rate-table row r at 0x800 + 32r + 4w,
 to                          bits 32w+31 to 32w of the row; reads 0
 0xFFF
 ======= ============ ====== =====================================================
 
-Every register is 0 after ``hresetn`` except ID. PERF_MB and PERF_RECON are
+Bits that the table does not list read 0 and ignore writes.
+
+Every register is 0 after ``hresetn`` except ID and STATUS, whose BUSY and
+CORE_RESET follow the core throughout, so that START is refused after
+``hresetn`` while the core still runs a frame or is in reset. PERF_MB and PERF_RECON are
 measured by the sequencer during a frame and copied to the register file with
 the frame-done event, so they are valid once FRAME_DONE is set. ``irq`` is the OR of
 IRQ_STATUS and IRQ_ENABLE bit by bit, from a flop.
@@ -237,7 +251,10 @@ STATUS.BUSY is set from the cycle that START is accepted until the frame-done
 event arrives, and also while the core reports a frame in progress.
 CORE_RESET follows the synchronized core reset. ROW_PENDING is set from the
 write of word 7 of a row until the core acknowledges the row. START_PENDING
-is set from START until the core confirms or cancels it.
+is set from START until the core confirms or cancels it. The START request
+reaches the core in the last cycle of its transfer, so with ``clk`` faster
+than ``hclk`` a frame can start, and source beats be taken, before the
+transfer completes on the bus.
 
 Rate-table writes
    Words are staged in ``hclk`` flops. Writing word 7 of a row sends the
@@ -253,13 +270,17 @@ Requests that meet
 case                                                outcome
 =================================================== =============================================
 rate-table write while BUSY, START_PENDING or       two-cycle ERROR response, nothing changes,
-CORE_RESET                                          TABLE_ERR set
+CORE_RESET                                          TABLE_ERR set in the first cycle of the
+                                                    ERROR response
 rate-table write while ROW_PENDING                  wait states until the pending row is
-                                                    acknowledged (about four hclk cycles), then
-                                                    taken as usual
+                                                    acknowledged (about eight hclk cycles at
+                                                    the rated clocks), then taken as usual
 START while BUSY, START_PENDING or CORE_RESET, or   two-cycle ERROR response, no frame starts,
-with W of 0 or above 128 or H of 0                  START_ERR set
+with W of 0 or above 128 or H of 0                  START_ERR set in the first cycle of the
+                                                    ERROR response
 START while ROW_PENDING                             wait states until the row is acknowledged
+                                                    (about eight hclk cycles at the rated
+                                                    clocks)
 configuration write (0x014 to 0x040) while          wait states until the core confirms or
 START_PENDING                                       cancels the START; the write then applies
                                                     to the next frame
@@ -275,7 +296,14 @@ rst_n during a row transfer                         the row may or may not be wr
 rst_n during a START transfer or a frame            the START or the frame is abandoned and no
                                                     frame runs after the reset; STATUS shows
                                                     CORE_RESET alone, then 0; FRAME_DONE is
-                                                    not set. The reset never sets START_ERR:
+                                                    not set. A frame whose last output beat
+                                                    is taken less than five clk cycles
+                                                    before rst_n falls, or after it falls,
+                                                    may or may not set FRAME_DONE (at the
+                                                    rated clocks: three in a zero-delay
+                                                    simulation, and two more where a
+                                                    synchronizer resolves an hclk cycle
+                                                    late). The reset never sets START_ERR:
                                                     a START that the core has not yet taken,
                                                     or is copying and checking, is dropped
                                                     without an answer, and one that it has
