@@ -165,6 +165,8 @@ signoff-base:
 	$(MAKE) equivalence-final
 	$(MAKE) mutant-proofs-fault
 	$(MAKE) mutant-proofs
+	$(MAKE) reset-proofs-fault
+	$(MAKE) reset-proofs
 	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --release
 	$(MAKE) handoff SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane/timing
 	$(MAKE) handoff-fault
@@ -268,6 +270,7 @@ signoff-lp:
 	$(MAKE) reset-four-state-patched PATCHED_VARIANT=$(LP_VARIANT) PATCHED_SOURCES=build/lp/src
 	$(MAKE) equivalence-final $(LP_FLOW)
 	$(MAKE) lp-bench gated-x-sim-fault gated-x-sim
+	$(MAKE) reset-proofs RESET_SOURCES=build/lp/src RESET_PROOFS=build/lp/reset_proofs
 	$(MAKE) gated-proofs-fault
 	-$(MAKE) gated-proofs
 	-$(MAKE) gated-x-sim-all
