@@ -233,7 +233,9 @@ Fabric reset and START outcome
 ------------------------------
 
 Two faults of the register file's reset and crossing logic, present in
-releases 1.0 to 1.3, are answered in every configuration by the change below.
+releases 1.0 to 1.3, are answered in every configuration by the change below
+(F1 and F2). The change was then reviewed against the specification by a
+reviewer who had no part in it, and F3 to F6 are the cases that were found.
 
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
 | id  | severity | failing case                        | fix                                      | covered by                |
@@ -254,4 +256,28 @@ releases 1.0 to 1.3, are answered in every configuration by the change below.
 |     |          | reads it behind the acknowledge's   |                                          | with its fault twin       |
 |     |          | synchronizer, so irq and IRQ_STATUS |                                          |                           |
 |     |          | can disagree for a cycle.           |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| F3  | minor    | Every register-file clock gate      | The staging flops load only on a word    | resets and reset_sweep:   |
+|     |          | opens with the reset, so a gated    | write, through enables without a reset   | word-7 writes met by      |
+|     |          | staging word would load idle HWDATA | term.                                    | hresetn, row intact or    |
+|     |          | at the third reset edge, after a    |                                          | absent                    |
+|     |          | word-7 write two edges before.      |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| F4  | minor    | HREADYOUT stays low for up to three | Stated in the integration notes. Masters | reset_sweep: HREADYOUT    |
+|     |          | edges after hresetn falls, where    | drive IDLE in reset, so no transfer is   | checked from the third    |
+|     |          | AHB-Lite asks for it high during    | affected.                                | edge                      |
+|     |          | reset, and a two-cycle ERROR can    |                                          |                           |
+|     |          | end after one cycle.                |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| F5  | minor    | irq was written as the OR of        | irq is high when a status bit and its    | bus and reset_sweep: irq  |
+|     |          | IRQ_STATUS and IRQ_ENABLE, which    | enable bit are both set.                 | against both registers    |
+|     |          | read literally raises irq on an     |                                          |                           |
+|     |          | enable alone.                       |                                          |                           |
++-----+----------+-------------------------------------+------------------------------------------+---------------------------+
+| F6  | minor    | hresetn asserted again just after   | hresetn stays high for two hclk cycles   | make reset-proofs, with   |
+|     |          | the first edge past its release,    | between assertions, and the reset        | that assumption           |
+|     |          | within the synchronizer's           | crosses to clk from a register.          |                           |
+|     |          | clock-to-output delay, lets a pulse |                                          |                           |
+|     |          | of tens of picoseconds through the  |                                          |                           |
+|     |          | gate.                               |                                          |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+

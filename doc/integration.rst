@@ -159,9 +159,14 @@ enter on the north edge. The block needs no relation between them, since every
 crossing is a four-phase handshake. ``rst_n`` may be asserted and released at
 any time, for at least 16 cycles of ``clk``. ``hresetn`` may be asserted at
 any time, must be released on an ``hclk`` edge, as AHB-Lite requires, and is
-held low for at least 10 cycles of ``hclk`` and high across at least one
-rising edge of ``hclk`` between two assertions. The register file takes its
-reset values at the third rising edge of ``hclk`` that sees it low. During scan shift both clocks run at 100 MHz, ``scan_en`` and
+held low for at least 10 cycles of ``hclk`` and high for at least two cycles
+of ``hclk`` between two assertions. The register file takes its reset values
+at the third rising edge of ``hclk`` that sees it low. Until then it serves
+the bus as before, so ``ahb_hreadyout`` can stay low for up to three edges
+after ``hresetn`` falls, where AHB-Lite asks a slave to hold it high during
+reset, and a two-cycle ERROR response can end after its first cycle. A master
+drives IDLE while in reset, so neither reaches a transfer, but a protocol
+checker at the SoC level will flag the first. During scan shift both clocks run at 100 MHz, ``scan_en`` and
 ``test_mode`` are high, and the 16 chains run from ``scan_in`` to
 ``scan_out`` (chain 15 on ``hclk``, chains 0 to 14 on ``clk``). A scan chain
 passes through inverting scan flops, so a chain's output is its input

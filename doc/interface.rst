@@ -244,8 +244,8 @@ Every register is 0 after ``hresetn`` except ID and STATUS, whose BUSY and
 CORE_RESET follow the core throughout, so that START is refused after
 ``hresetn`` while the core still runs a frame or is in reset. PERF_MB and PERF_RECON are
 measured by the sequencer during a frame and copied to the register file with
-the frame-done event, so they are valid once FRAME_DONE is set. ``irq`` is the OR of
-IRQ_STATUS and IRQ_ENABLE bit by bit, from a flop.
+the frame-done event, so they are valid once FRAME_DONE is set. ``irq`` is
+high when an IRQ_STATUS bit and its IRQ_ENABLE bit are both set, from a flop.
 
 STATUS.BUSY is set from the cycle that START is accepted until the frame-done
 event arrives, and also while the core reports a frame in progress.

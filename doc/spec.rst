@@ -450,8 +450,9 @@ clears its half when it sees the far side's synchronized reset.
 Every functional flop with a reset uses a synchronous one, because ASAP7's
 scan flops have no asynchronous reset. Pipeline data registers whose contents
 are qualified by a valid bit have no reset. The rate-table row staging flops
-have no reset, so that a fabric reset during a row transfer cannot tear the
-row that the core is writing.
+have no reset and load only on a word write, through enables without a reset
+term, so that a fabric reset during a row transfer cannot tear the row that
+the core is writing.
 
 ``rst_n`` is synchronized on both edges by ``reset_sync``. Its first output
 clears the ready and valid output flops at a clock edge, and the rest of the
@@ -462,10 +463,11 @@ reset. ``hresetn`` may be asserted at any time but is released on an
 ``hclk`` edge by the AHB system. ``fabric_reset_sync`` passes the assertion
 through a two-flop synchronizer and a kept gate that the synchronizer holds
 low, so the register file takes its reset values at the third rising edge of
-``hclk`` that sees ``hresetn`` low, and no register, clock-gate enable or
-crossing sees the pin change between edges. The release passes the gate at
-once, so a transfer in the first cycle after ``hresetn`` rises is served, and
-it clears the synchronizer at the next edge. In ``test_mode`` the pin drives
+``hclk`` that sees ``hresetn`` low, and no register or clock-gate enable sees
+the pin change between edges. The reset crosses to ``clk`` from a register
+(``fabric_reset_q``). The release passes the gate at once, so a transfer in
+the first cycle after ``hresetn`` rises is served, and it clears the
+synchronizer at the next edge. In ``test_mode`` the pin drives
 the reset directly. Each clock gate's enable is its functional enable OR its
 domain's reset, so gated flops see a clock edge while reset is held.
 
@@ -495,8 +497,9 @@ hresetn   10 cycles of hclk       ahb_regs returns to its reset values and
 The minimum lengths cover the two-flop synchronizers in both directions, the
 reset pipeline of the core, the clock-gate latches and one gated edge, and
 for ``hresetn`` the two edges of its own synchronizer. ``hresetn`` must stay
-high across at least one rising edge of ``hclk`` after its release before it
-is asserted again, so that the release has cleared that synchronizer. Both
+high for at least two cycles of ``hclk`` after its release before it is
+asserted again, so that the release has cleared that synchronizer and its
+output has settled. Both
 resets may be asserted together, in any order.
 
 A START request is confirmed by the core only after the copy: it copies the

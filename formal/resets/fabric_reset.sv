@@ -34,19 +34,19 @@ module fabric_reset_check (
     always @(posedge global_clock) begin
         if (!hresetn) begin
             high_edges <= 2'd0;
-        end else if (hclk_rise && high_edges != 2'd2) begin
+        end else if (hclk_rise && high_edges != 2'd3) begin
             high_edges <= high_edges + 2'd1;
         end
     end
 
     // The AHB system releases hresetn just after an hclk edge and keeps it
-    // high past the next edge; it asserts hresetn at any time.
+    // high for two cycles; it asserts hresetn at any time.
     always @(posedge global_clock) begin
         if (past_valid && hresetn && !hresetn_past) begin
             assume (hclk_rise);
         end
         if (past_valid && !hresetn && hresetn_past) begin
-            assume (high_edges == 2'd2);
+            assume (high_edges == 2'd3);
         end
     end
 
