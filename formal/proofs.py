@@ -78,7 +78,7 @@ PROOFS = {
         "expect": "FAILED",
     },
     "m005_busy_level": {
-        "title": "cfg_shadow.v:296, busy level without the START check: register file ports",
+        "title": "cfg_shadow.v:304, busy level without the START check: register file ports",
         "mutant": "m005_cfg_shadow_busy_check.patch",
         "top": "ahb_regs",
         "rtl": AHB_REGS,

@@ -161,14 +161,14 @@ start = "$base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # the gates that the patch sweeps out of the old cones (build/eco/patch/plan.txt)
-except = ["_111051_", "_111075_", "_111097_", "_111098_", "_111099_", "_118280_", "_118281_", "_122121_",
-  "_122132_", "_122188_", "_122189_", "_122190_", "_135674_", "_135675_", "_135676_", "_135679_",
-  "_135690_", "_135708_", "_135709_", "_135712_", "_135713_", "_138942_"]
+except = ["_109132_", "_128854_", "_128853_", "hold18107", "_128232_", "_128336_", "_119823_", "_120514_",
+  "_120513_", "_109236_", "_108682_", "_093459_", "_108681_", "_128992_", "_128991_", "_128754_", "_128753_",
+  "_128990_", "_120840_", "_093475_", "_093474_", "_108446_", "_121208_", "_119958_", "_108680_", "_108679_"]
 reason = "the ECO replaces the fan-in cones of six ahb_regs registers, and these gates of the old cones drive nothing afterwards"
 
-# targets of the ECO, from its plan: 101 gates of the new cones, an input
+# targets of the ECO, from its plan: 103 gates of the new cones, an input
 # buffer for each of the five ports that had no loads, at most four hold
-# buffers in front of each of the six changed registers, and the 22 gates
+# buffers in front of each of the six changed registers, and the 26 gates
 # swept out; no start cell moves or changes size
 [[goal]]
 figure = "cells_added"
@@ -176,7 +176,7 @@ max = 130
 
 [[goal]]
 figure = "cells_removed"
-max = 22
+max = 26
 
 [[goal]]
 figure = "cells_resized"
