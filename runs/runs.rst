@@ -10,8 +10,9 @@ area is sign-off's. The first power-recovery layout (SRAM gates alone) had only 
 power check, so its WNS is the flow's final estimate and its area the flow's
 design area less the macros; the second's RTL, with the inverse WHT gated,
 was never committed (runs/power.rst). Each run has a record of its own below. runs/signoff.csv holds
-the main figures of the closure pass as the sign-off command wrote them with
-``--record``; later runs are held to them within 2%.
+the main figures as the sign-off command wrote them with ``--record``, last
+for the layouts of the fabric reset change (runs/fabric_reset.rst); later
+runs are held to them within 2%.
 
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 run                         RTL      stage    cells        WNS      TNS   hold  overflow DRC     area
@@ -49,6 +50,8 @@ power, final                36e1d7a  sign-off 80,529 syn   +23.7    0     7.6   
                                               100,291 pl
 release 1.3 (derivative)    36e1d7a  FAIL     80,529 syn   +23.7    0     7.6   1        0       16,729
                                               100,291 pl
+fabric reset, layouts       de976e7  sign-off 81,112 syn   +22.7    0     7.8   6        0       16,953
+                                              99,719 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -71,3 +74,4 @@ Records
    release_1_2
    power
    release_1_3
+   fabric_reset

@@ -1,26 +1,26 @@
 name,figure,value
 md_lane,bench_cycles_per_mb,1218
 md_lane,bench_recon_gap_cycles,26
-md_lane,cell_area_um2,16943.6
+md_lane,cell_area_um2,16952.6
 md_lane,core_area_um2,33287.2
 md_lane,die_area_um2,34914.6
-md_lane,excepted_endpoints,4970
-md_lane,exceptions,10
-md_lane,hold_slack_ns,0.00757
+md_lane,excepted_endpoints,6260
+md_lane,exceptions,11
+md_lane,hold_slack_ns,0.007813
 md_lane,max_delays_ns,13
 md_lane,period_ns,1
-md_lane,power_mw,66.717
-md_lane,setup_slack_ns,0.023448
-md_lane,synth_cells,81358
-md_lane,timed_endpoints,103088
-md_lane,wire_length_um,616815
+md_lane,power_mw,66.6759
+md_lane,setup_slack_ns,0.022747
+md_lane,synth_cells,81112
+md_lane,timed_endpoints,103096
+md_lane,wire_length_um,604740
 md_lane_compact,bench_cycles_per_mb,1218
 md_lane_compact,bench_recon_gap_cycles,26
 md_lane_compact,cell_area_um2,16700.4
 md_lane_compact,core_area_um2,27923.6
 md_lane_compact,die_area_um2,29416.6
-md_lane_compact,excepted_endpoints,4970
-md_lane_compact,exceptions,10
+md_lane_compact,excepted_endpoints,6260
+md_lane_compact,exceptions,11
 md_lane_compact,hold_slack_ns,0.008027
 md_lane_compact,max_delays_ns,13
 md_lane_compact,period_ns,1
@@ -34,13 +34,13 @@ md_lane_eco1,bench_recon_gap_cycles,26
 md_lane_eco1,cell_area_um2,16951.1
 md_lane_eco1,core_area_um2,33287.2
 md_lane_eco1,die_area_um2,34914.6
-md_lane_eco1,excepted_endpoints,4970
-md_lane_eco1,exceptions,10
-md_lane_eco1,hold_slack_ns,0.007568
+md_lane_eco1,excepted_endpoints,6260
+md_lane_eco1,exceptions,11
+md_lane_eco1,hold_slack_ns,0.007813
 md_lane_eco1,max_delays_ns,13
 md_lane_eco1,period_ns,1
 md_lane_eco1,power_mw,66.7182
-md_lane_eco1,setup_slack_ns,0.023448
+md_lane_eco1,setup_slack_ns,0.022747
 md_lane_eco1,synth_cells,81339
 md_lane_eco1,timed_endpoints,103088
 md_lane_eco1,wire_length_um,617728
@@ -49,8 +49,8 @@ md_lane_lp,bench_recon_gap_cycles,26
 md_lane_lp,cell_area_um2,16728.8
 md_lane_lp,core_area_um2,27923.6
 md_lane_lp,die_area_um2,29416.6
-md_lane_lp,excepted_endpoints,5028
-md_lane_lp,exceptions,10
+md_lane_lp,excepted_endpoints,6318
+md_lane_lp,exceptions,11
 md_lane_lp,hold_slack_ns,0.007575
 md_lane_lp,max_delays_ns,13
 md_lane_lp,period_ns,1
