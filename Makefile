@@ -172,7 +172,9 @@ signoff-base:
 	$(MAKE) handoff-fault
 
 # the ECO on the final layout of release 1.0, its own checks on the ECO
-# layout against the patched sources, and its sign-off
+# layout against the patched sources, and its sign-off. The equivalence
+# proof of the ECO layout can end undecided (runs/release_1_4.rst), so the
+# sign-off still runs and the target fails at its end.
 ECO_SIGNOFF_CONFIG := signoff/md_lane_eco1.toml
 ECO_VARIANT        ?= eco1
 ECO_FLOW            = FLOW_VARIANT=$(ECO_VARIANT)
@@ -189,11 +191,12 @@ signoff-eco:
 	$(MAKE) scan-shift-fault $(ECO_FLOW)
 	$(MAKE) scan-shift $(ECO_FLOW)
 	$(MAKE) reset-four-state-patched
-	$(MAKE) equivalence-final $(ECO_FLOW) $(ECO_SYNTH)
+	$(MAKE) equivalence-final $(ECO_FLOW) $(ECO_SYNTH); echo $$? > build/equivalence_eco1.status
 	$(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --release
 	$(MAKE) handoff $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_eco1/timing
 	$(MAKE) handoff-fault $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT)
+	test "$$(cat build/equivalence_eco1.status)" = 0
 
 # The compact derivative: release 1.1's design, synthesized as the ECO's
 # sources are, laid out again by the full flow on a smaller outline, with its
