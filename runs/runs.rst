@@ -52,6 +52,14 @@ release 1.3 (derivative)    36e1d7a  FAIL     80,529 syn   +23.7    0     7.6   
                                               100,291 pl
 fabric reset, layouts       de976e7  sign-off 81,112 syn   +22.7    0     7.8   6        0       16,953
                                               99,719 pl
+release 1.4                 de976e7  PASS     81,112 syn   +22.7    0     7.8   6        0       16,953
+                                              99,719 pl
+release 1.4 ECO             de976e7  FAIL     81,361 syn   +22.7    0     7.8   n/a      0       16,961
+                                              99,806 pl
+release 1.4 compact         de976e7  PASS     81,361 syn   +25.6    0     7.0   9        0       16,677
+                                              99,145 pl
+release 1.4 (derivative)    de976e7  FAIL     80,136 syn   +24.4    0     7.9   1        0       16,730
+                                              100,069 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -75,3 +83,4 @@ Records
    power
    release_1_3
    fabric_reset
+   release_1_4

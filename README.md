@@ -8,387 +8,166 @@ D + lambda*R, and sends the winner's record and levels to the entropy coder and
 its reconstruction to the frame store. It is hardened as one flat ASAP7 macro
 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![md_lane after routing (closure pass): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
+![md_lane after routing (release 1.4): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
 
-**Status: release 1.2, signed off; release 1.3 made, with its power-recovery
-derivative not signed off.** Release 1.2 is commit 4b545fa. A
-fresh clone of it with an empty build folder ran `make signoff` in
-154 minutes and ended in SIGNOFF PASS with the release bars for all
-three configurations: release 1.0 rebuilt as before, the functional ECO of
-release 1.1 on release 1.0's final database, and the compact derivative
-(record in runs/release_1_2.rst). Release 1.3 is commit 6fd8622: a fresh
-clone of it ran `make signoff` in 186 minutes, rebuilt all four
-configurations and ended in SIGNOFF PASS for releases 1.0, 1.1 and 1.2 and
-in SIGNOFF FAIL for the power-recovery derivative, on its mutant draw alone
-(runs/release_1_3.rst). The derivative draws 40.67 mW against 66.70 mW and
-passes every other sign-off check, but is not signed off (see its section below). The compact derivative is release 1.1's
-design laid out again on a die of 29,416.6 um2, 15.7% below the 34,914.6 um2
-of releases 1.0 and 1.1, with the same RTL, function, clocks, ports and
-limits. Release 1.1 differs from release 1.0 in the register file alone:
-sub-word and misaligned AHB-Lite transfers get the ERROR response and change
-nothing, and ID reads 0x4D440101. The RTL of release 1.0 is frozen at commit
-64eee32, with one change since (0f37fc8), which a failing scan shift
-simulation asked for; release 1.1 adds eco/rtl.patch to it. The outline of
-releases 1.0 and 1.1 is fixed from the frozen synthesis and that of the
-compact derivative from the patched synthesis (doc/spec.rst, section
-Floorplan). The frozen RTL synthesizes to 81,358 cells (25,138 registers),
-which is the design's size: over the plan's 50,000 and under the 100,000
-ceiling. Five mutants survive sign-off's draw in every release: two of them
-are proved equal to the RTL at md_lane's ports, and three stay open
-(runs/mutant_proofs.rst).
+**Status: release 1.4, two of four configurations signed off.** Release 1.4 is
+commit 2a53481. It mends the register file's fabric reset and START outcome in
+all four configurations, each laid out again from the changed RTL. A fresh
+clone of it ran `make signoff`: release 1.0's design and the compact
+derivative (release 1.2) ended in SIGNOFF PASS with the release bars. The ECO
+(release 1.1) ended in SIGNOFF FAIL on sign-off's equivalence check alone,
+which left 258 registers of the forward transform undecided, and the
+power-recovery derivative (release 1.3) on its mutant draw alone, where
+sign-off cut two equivalence proofs short (a `tool:` row). Both stand in
+signoff/pending, and neither is signed off.
 
-## Release 1.3: the power-recovery derivative, not signed off
+The tools, their versions and the step that each runs are in tools/README.rst.
 
-The power-recovery derivative is release 1.2's design and outline with the
-SRAM macros' clocks and idle pipeline registers gated (doc/spec.rst, section
-Power-recovery derivative; runs/power.rst). Release 1.3 rebuilds it beside
-releases 1.0, 1.1 and 1.2. Its sign-off fails on the mutant draw alone (24 of
-30 caught, 26 needed): two of the survivors stand because sign-off cut off
-their equivalence proofs (a `tool:` row in signoff/pending), and the
-testbench is locked.
+## Release 1.4: the register file's reset and START outcome
+
+Release 1.4 mends two faults of the register file in every configuration
+(doc/design_review.rst, F1 and F2; runs/fabric_reset.rst). `hresetn` reached
+the register file's registers, clock-gate enables and the copy that crosses
+to `clk` straight from the pin, so an assertion just before an `hclk` edge
+could tear a rate-table row or a START copy. The core's START outcome was
+cleared by a core reset while `hclk` still read it behind the acknowledge's
+synchronizer. Each configuration was laid out again from the changed RTL.
 
 | item | value |
 |---|---|
-| release commit | 6fd8622 (later commits change the gated-group proofs' time limits and the records only) |
-| run | "release 1.3" in runs/ (runs/release_1_3.rst): `make signoff` in a fresh clone, 2026-12-25, 186 minutes (20:33:40 to 23:40:07 UTC), exit 2 |
-| verdict | SIGNOFF PASS with `--release` for signoff/md_lane.toml, signoff/md_lane_eco1.toml and signoff/md_lane_compact.toml; SIGNOFF FAIL for signoff/md_lane_lp.toml, 28 checks passed, mutants failed |
-| configuration | signoff/md_lane_lp.toml, with the locked md_lane_lp limits (release 1.2's, and power_mw at most 45) |
-| RTL | release 1.1's patched sources with lp/rtl.patch: 41 clock gates, listed with their registers in lp/gated_groups.tsv |
-| layout | the full flow from the power-patched synthesis with release 1.2's settings, outline and plan (flow/lp/config.mk), FLOW_VARIANT lp |
-| sign-off with `--record` | run "power, final" in runs/ (runs/power.rst): 27 checks passed and mutants stopped by a full disk; run again alone, mutants 24 of 30, open in signoff/pending; the release run's sign-off gave the same figures |
-| power saved | 26.03 mW a lane against release 1.2 (66.70 to 40.67 mW at the bench workload, TT), 52.1 mW for the two lanes of an SoC; the macros' share is an estimate of their Liberty model |
+| release commit | 2a53481 (later commits let `make signoff-eco` reach its sign-off past an undecided proof, and change the README, records and open items) |
+| run | "release 1.4" in runs/ (runs/release_1_4.rst): `make signoff` in a fresh clone, 2026-12-26, 12:23:59 to 14:05:54 UTC, then the ECO's sign-off by hand, 14:45:03 to 15:23:38 UTC |
+| verdict | SIGNOFF PASS with `--release` for signoff/md_lane.toml and signoff/md_lane_compact.toml; SIGNOFF FAIL for signoff/md_lane_eco1.toml (29 checks passed, equiv failed) and signoff/md_lane_lp.toml (28 passed, mutants failed) |
 
-![the power-recovery layout after routing: release 1.2's macro plan and die](doc/images/md_lane_lp.png)
+### Configurations
 
-### What changed from release 1.2
-
-Only the RTL, by a patch for power alone. Function, cycle counts, clocks,
-modes, ports, pins, outline, macro plan and power grid are release 1.2's.
-
-- Each SRAM wrapper gates its macro's clock by the registered `macro_ce`, its
-  write enable, address and write data by `ce`, and its read register by
-  `read_done` in place of the enable muxes. The read latency stays three
-  cycles.
-- 17 groups of pipeline registers that loaded on every edge (3,781 flops in
-  the quantizer, forward transform, Y2 unit, cost accumulator, rate estimate
-  and inverse transform) sit behind gates that their stage's valid or phase
-  opens, each enable a flop of its own OR'ed with the unit's reset.
-- u_ahb_regs, the port-capture flops of u_ms_port and registers without a
-  reset are left as they are, and so is the Y2 unit's inverse WHT, whose held
-  output is read after its pass.
-- The synthesis is 13,470.7 um2, 58.9 um2 below release 1.1's.
-
-### Targets and results of the power-recovery layout
-
-Figures from the run "power, final" (sign-off at SS, TT and FF with
-extracted parasitics and 5% OCV, against the locked md_lane_lp limits) and
-from the project's own checks on the same layout. Paths through the SRAM
-macros rest on their typical views and are estimates.
-
-| target | limit | measured | status |
+| configuration | sign-off | RTL | layout |
 |---|---|---|---|
-| power at the bench workload | at most 45 mW | 40.67 mW (release 1.2: 66.70 mW) | met |
-| die area | at most 29,700 um2 | 29,416.6 um2 (209.520 x 140.400 um) | met |
-| standard-cell area | at most release 1.1's 16,951 um2 | 16,728.8 um2 (synthesis 13,470.7 um2) | met |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup +23.7 ps at SS, hold +7.6 ps at FF, func and shift | met |
-| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | met |
-| intra 4x4 reconstruction loop | at most 32 cycles | 26 | met |
-| standard cells | about 50,000 planned, 100,000 ceiling on synthesized cells | 80,529 synthesized, 100,291 placed | over plan |
-| SLVT share | at most 32% of cells | 5.1% | met |
-| static IR drop | 3% per rail | 0.87% | met |
-| port registers around the mean arrival | 30 ps | 11.6 ps (sign-off), 10.7 ps at SS (own report) | met |
-| global route overflow before detailed routing | none | one gcell edge one track over its adjusted capacity, free tracks left | not met |
-| routing, DRC and LVS | clean | clean | met |
-| clock-domain crossings | every one listed | 8 of 8 | met |
-| equivalence of the routed netlist to the power-patched RTL | proved | proved (scan_en held at 0), and sign-off's equiv against the synthesis | met |
-| scan shift | every chain | 16 of 16 chains | met |
-| control outputs after reset | none unknown | none unknown, netlist and power-patched RTL | met |
-| bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
-| mutants, drawn on the power-patched design | 85% main draw, 70% control | 24 of 30, control draw passed; two survivors are gate enables stuck at 1 whose equivalence proofs sign-off cut off at 20 s of CPU (a `tool:` row) | not met |
-| closed groups forced to X in the bench's runs | no X on an output while its valid is high | 12 of 12 runs with the 25 groups that loaded on every edge; 8 of 12 with the read registers forced too | met for those groups |
-| a proof for each gated group | every group | 33 of 41; 8 undecided (the Y2 groups' earlier counterexamples came from the proof's start tie and from a reset after the start, runs/power.rst) | not met |
+| release 1.0's design | signoff/md_lane.toml | rtl/ | the full flow (`make layout`) on the frozen outline, 227.664 x 153.360 um |
+| the ECO (release 1.1) | signoff/md_lane_eco1.toml | rtl/ with eco/rtl.patch: sub-word and misaligned transfers get the ERROR response, ID reads 0x4D440101 | a scripted ECO on the final database of release 1.0's design (`make eco`) |
+| the compact derivative (release 1.2) | signoff/md_lane_compact.toml | as the ECO | the full flow from the patched synthesis on a 209.520 x 140.400 um die (`make compact-layout`) |
+| the power-recovery derivative (release 1.3) | signoff/md_lane_lp.toml | as the ECO, with lp/rtl.patch: 41 clock gates on the SRAM macros and idle pipeline registers | the full flow from the power-patched synthesis on the compact derivative's die and plan (`make lp-layout`) |
 
-### How it is built and checked
+### What changed from release 1.3
 
-`make signoff-lp` builds the layout (`make lp-layout`: `lp-synth`, then the
-flow from netlist-in), runs the project's own checks with their fault twins
-(SLVT share, floorplan and scan targets against release 1.2's plan, clock
-report, scan shift through the 16 chains, four-state reset on the netlist
-and the power-patched RTL, equivalence of the routed netlist to the
-power-patched RTL), the bench and the closed-group X simulation on the
-power-patched RTL, the gated-group proofs, `signoff run
-signoff/md_lane_lp.toml --release`, the power breakdown and the hand-off
-views in build/handoff_lp. `make signoff` now runs it beside the compact
-derivative, with one sign-off run at a time. CI runs the bench and the X
-simulation with their fault twins on the power-patched RTL; the flow to
-global placement and the proofs are left to `make signoff`.
+- `fabric_reset_sync` sits between the `hresetn` pin and the register file.
+  A two-flop synchronizer takes the assertion, and a kept OA21 cell, which
+  the synchronizer holds low, passes the release at once, so a transfer in
+  the first `hclk` cycle after `hresetn` rises is still served. No register,
+  clock-gate enable or crossing reads the pin.
+- The register file takes its reset values at the third rising `hclk` edge
+  that sees `hresetn` low. `hresetn` is held low for at least 10 `hclk`
+  cycles (8 before) and high for at least two between assertions.
+- `cfg_shadow` writes the START outcome only as the START acknowledge rises
+  and keeps it through a core reset, so a core reset never sets START_ERR.
+- The constraints time only the release of `hresetn`, design.json declares it
+  asynchronous, and sign-off's crossing check traces it in every
+  configuration. `make reset-proofs` proves that the register file's reset
+  rises only with an `hclk` edge and that the START outcome changes only as
+  its acknowledge rises; both run in CI with their fault twins.
+- The testbench holds the new reset timing and asserts `hresetn` between
+  `hclk` edges during START and word-7 transfers.
+- The interface specification corrects two statements (the fourth candidate
+  of a frame's last macroblock, the ROW_PENDING wait of about eight `hclk`
+  cycles) and fills ten gaps in the register file and the prediction stream.
+- The ECO now sweeps 26 gates of the old cones out of the new release 1.0
+  layout, where it swept 22; its other targets are unchanged.
+
+### Targets and results
+
+Figures from the run "release 1.4": each layout signed off by `signoff run
+--release` at SS, TT and FF with extracted parasitics and 5% OCV against its
+locked limits, and the project's own checks on the same layout. Paths
+through the SRAM macros rest on their typical views and are estimates.
+
+| target | limit | release 1.0's design | ECO | compact | power recovery |
+|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C: setup at SS, hold at FF, func and shift | 1.0 GHz | +22.7 ps, +7.8 ps | +22.7 ps, +7.8 ps | +25.6 ps, +7.0 ps | +24.4 ps, +7.9 ps |
+| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | 1,218 | 1,218 | 1,218 |
+| intra 4x4 reconstruction loop | at most 32 cycles | 26 | 26 | 26 | 26 |
+| standard cells, synthesized and placed | about 50,000 planned, 100,000 ceiling on synthesized cells | 81,112, 99,719 | 81,361 (the patched synthesis), 99,806 | 81,361, 99,145 | 80,136, 100,069 |
+| die area | 34,915 um2 (frozen) for 1.0 and the ECO, at most 29,700 um2 for the derivatives | 34,914.6 um2 | 34,914.6 um2 | 29,416.6 um2 | 29,416.6 um2 |
+| standard-cell area | at most 16,951 um2 for the derivatives | 16,952.6 um2 | 16,960.6 um2 | 16,677.0 um2 | 16,730.1 um2 |
+| SLVT share | at most 32% of cells | 6.2% | 6.2% | 7.2% | 7.4% |
+| static IR drop | 3% per rail | 1.98% | 1.98% | 1.99% | 0.87% |
+| power at the bench workload, TT | at most 45 mW for power recovery, reported for the others | 66.68 mW | 66.68 mW | 66.69 mW | 40.61 mW |
+| port registers around the mean arrival (sign-off) | 30 ps | 7.4 ps | 7.6 ps | 15.3 ps | 9.7 ps |
+| global route overflow before detailed routing | none | 6 gcell edges | the ECO's own route | 9 gcell edges | 1 gcell edge |
+| routing, DRC and LVS | clean | clean | clean | clean | clean |
+| clock-domain crossings, hresetn asynchronous | every one listed | 11 of 11 items | 11 of 11 | 11 of 11 | 11 of 11 |
+| equivalence of the routed netlist to its RTL | proved | proved (scan_en held at 0) | undecided at 1800 s | proved | proved |
+| scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
+| control outputs after reset | none unknown | none, netlist and RTL | none | none | none |
+| reset proofs | proved | both | both (the ECO's patch leaves those modules) | both | both, on the power-patched copy |
+| bench, coverage | every run, 90% lines and branches | 12 of 12, 99.7% and 98.9% | 12 of 12, 99.7% and 98.9% | 12 of 12, 99.7% and 98.9% | 12 of 12, 99.7% and 98.9% |
+| mutants | 85% main draw, 70% control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 24 of 30 (a `tool:` row), 18 of 20 |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 130, 26, 0, 0; 400 (the ECO's plan) | | 113, 26, 0, 0; 247 | | |
+| gated groups, each with a proof | every group | | | | 33 of 41, 8 undecided |
+| verdict | SIGNOFF PASS with the release bars | PASS, 29 checks | FAIL on equiv alone, 29 passed | PASS, 29 checks | FAIL on mutants alone, 28 passed |
 
 ### What stays open
 
-- signoff/pending holds four rows: the derivative's mutant draw, the strict
-  X simulation that also forces the read registers, the eight gated groups
-  whose proofs stay undecided, and the global route's one gcell edge over
-  capacity.
-- The mutant row is a `tool:` row. Sign-off's help gives its proof that a
-  mutant changes no output about a minute and says that `patience`
-  multiplies every time-out, but each proof ran under a 20 s CPU limit at
-  patience 3 and at patience 10 (runs/power.rst). The column-gate enable of
-  u_fwd_xform and the read-gate enable of u_rate stuck at 1 only add loads
-  while their stage is idle, and stay survivors undecided: 24 of 30 where 26
-  are needed. The draw's other survivors are release 1.2's three and a lost
-  reset in u_recon_path.u_inverse_valid, which the locked bench's reset runs
-  do not reach. No own check proves the two enable mutants equal at
-  md_lane's ports; the nearest stand-ins are make gated-proofs
-  (forward_column bounded at 23 frames at fwd_xform's ports) and make
-  gated-x-sim on the bench's runs.
-- The derivative is not signed off: release 1.3's `make signoff` ends in
-  SIGNOFF FAIL for it, and so exits 2. In that run the gated-group proofs
-  passed 32 of 41, since quant_stage4 ran out of wall time beside three
-  sign-off runs; the proofs now have CPU-time limits, and quant_stage4 is
-  proved again (runs/release_1_3.rst).
-- The power figures of the macros rest on their Liberty model, which charges
-  the clock pin on every edge, and on the analysis power that sign-off adds.
-- The gated-group proofs rest on unit rules read from md_lane (which outputs
-  are read only while their valid is high) and on four input assumptions,
-  listed in formal/gating/units.tsv; the load-group proofs start from a
-  shared arbitrary state after a warm-up, and forward_column is bounded at
-  23 frames.
-- The global route of the derivative ends with one gcell edge one track over
-  its adjusted capacity at u_edge_u's pin edge, where release 1.2's ended
-  with none; detailed routing has no violation.
-- Release 1.2's open items stand for the derivative as well.
-
-## Release 1.2: the compact derivative
-
-| item | value |
-|---|---|
-| release commit | 4b545fa |
-| run | "release 1.2" in runs/ (runs/release_1_2.rst): `make signoff` in a fresh clone, 2026-12-25, 154 minutes (08:58:38 to 11:32:33 UTC) |
-| verdict | SIGNOFF PASS with `--release` for release 1.0 (signoff/md_lane.toml), the ECO (signoff/md_lane_eco1.toml) and the compact derivative (signoff/md_lane_compact.toml), lock compared |
-| layout | release 1.1's patched synthesis laid out again by the full flow with the settings and plan values of flow/compact/ (runs/compact.rst) |
-| area saved | 5,498 um2 of die a lane (15.7%), 10,996 um2 for the two lanes of an SoC |
-
-![the compact layout after routing: the same macro plan on a 209.520 x 140.400 um die](doc/images/md_lane_compact.png)
-
-### What changed from release 1.1
-
-Only the outline and the floorplan. The netlist is release 1.1's patched
-synthesis (81,339 cells), and the flow scripts are release 1.0's.
-
-- The core is 205.200 x 136.080 um, from the patched synthesis at 64.3%
-  starting utilization, and the die 209.520 x 140.400 um.
-- The macros stand where release 1.0's script puts them on that core, and
-  the channels keep their widths (22.2 um east of the column, 15.5 um in each
-  edge pair). u_rate moves to the new centre.
-- Global placement caps the cell density at 80% of its target north of the
-  middle edge SRAMs, where the first layouts' global route overflowed.
-- Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which cut
-  the hold buffers' area by a fifth and kept the standard-cell area under
-  release 1.1's.
-- The power grid keeps its layers and pitches. The worst drop sits inside an
-  edge SRAM's grid in both layouts, at 1.99%.
-
-### Targets and results of the compact layout
-
-Figures from the run "release 1.2", signed off by `signoff run
-signoff/md_lane_compact.toml --release` at SS, TT and FF with extracted
-parasitics and 5% OCV, against the derivative's locked limits (release 1.1's
-with die_area_um2 at most 29,700 um2). Paths through the SRAM macros rest on
-their typical views and are estimates.
-
-| target | limit | measured | status |
-|---|---|---|---|
-| die area | at most 29,700 um2 | 29,416.6 um2 (209.520 x 140.400 um) | met |
-| standard-cell area | at most release 1.1's 16,951 um2 | 16,700.4 um2 | met |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup +30.0 ps at SS, hold +8.0 ps at FF, func and shift | met |
-| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | met |
-| intra 4x4 reconstruction loop | at most 32 cycles | 26 | met |
-| standard cells | about 50,000 planned, 100,000 ceiling on synthesized cells | 81,339 synthesized, 99,516 placed | over plan |
-| outline, 3:2 at the derivative's starting utilization | 64% | 205.200 x 136.080 um core, 64.3% | met |
-| SLVT share | at most 32% of cells | 7.1% | met |
-| static IR drop | 3% per rail | 1.99% VDD, 1.89% VSS | met |
-| port registers around the mean arrival | 30 ps | 12.0 ps (sign-off), 10.6 ps at SS (own report) | met |
-| power at the bench workload | reported | 66.7 mW, 40.6 mW of it the SRAM macros' Liberty figures | reported |
-| global route overflow before detailed routing | none | none | met |
-| routing, DRC and LVS | clean | clean | met |
-| clock-domain crossings | every one listed | 8 of 8 | met |
-| equivalence of the routed netlist to the patched RTL | proved | proved (scan_en held at 0), and sign-off's equiv against the patched synthesis | met |
-| scan shift | every chain | 16 of 16 chains | met |
-| control outputs after reset | none unknown | none unknown, netlist and patched RTL | met |
-| bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
-| mutants, drawn on the patched design | 85% main draw, 70% control | 27 of 30 and 18 of 20 | met |
-
-### How each release is built
-
-`make signoff` builds and signs off all three. It synthesizes the patched
-copy first, then runs `make signoff-base` (release 1.0: `make layout`, its
-own checks, the mutant proofs, `signoff run signoff/md_lane.toml
---release`, hand-off views in build/handoff) followed by `make signoff-eco`
-(release 1.1 on release 1.0's final layout, hand-off views in
-build/handoff_eco1), and beside them `make signoff-compact` (the compact
-derivative: `make compact-layout`, its own checks with their fault twins,
-`signoff run signoff/md_lane_compact.toml --release`, hand-off views in
-build/handoff_compact). Only one sign-off run goes at a time, since two side
-by side took more memory than the machine's 47 GB. Each of the three
-targets also runs alone. CI runs the compact derivative from the patched
-synthesis through global placement with its floorplan checks; its early
-sign-off (`make compact-early`) did not fit in CI's time and is covered by
-the full sign-off that `make signoff` runs.
-
-### What stays open
-
-- signoff/pending is empty, and no testbench item is pending (there is no
-  tb/pending).
-- Three surviving mutants are unproved (inv_xform.v:206, cfg_shadow.v:296,
-  sram_256x64.v:39), in every release; `make mutant-proofs-open` fails on
-  the first two and the third has no proof (runs/mutant_proofs.rst). Their
-  proofs also leave scan modes and the RTL's out-of-range reads (taken as 0)
-  out, and ran on release 1.0's RTL, not on the patched copy.
+- signoff/pending holds six rows: the ECO's equivalence check in sign-off
+  and the project's own proof of the ECO layout, both undecided; the
+  power-recovery derivative's mutant draw (a `tool:` row), its strict X
+  simulation that also forces the read registers and the eight of its gated
+  groups whose proofs stay undecided; and the global route, which ends with
+  gcell edges over their adjusted capacity in three of the layouts (6, 9
+  and 1 edges, one track each, all with free tracks; detailed routing is
+  clean). The ECO and the power-recovery derivative are not signed off.
+- The ECO's equivalence: its layout keeps release 1.0's synthesis outside
+  ahb_regs, and since the reset change that synthesis differs from the
+  patched synthesis that sign-off compares it with by 249 combinational
+  cells (same 25,140 registers), so 258 registers of the forward transform
+  stay undecided. Sign-off's rtl check of the same layout passed. A
+  reference made by applying the ECO's patch to release 1.0's synthesized
+  netlist would remove the cause and was not tried (runs/release_1_4.rst).
+- The mutant row: sign-off's proof that a mutant changes no output ran under
+  a 20 s CPU limit at patience 3 and 10 alike, where its help gives about a
+  minute, and the gate enables of u_fwd_xform's column stage and of u_rate's
+  read register stuck at 1 stay undecided survivors (runs/power.rst). No own
+  check proves them equal at md_lane's ports.
+- Sign-off takes nine registers of the fabric reset's crossing on their
+  reason (`other/hresetn`): the second stage of its synchronizer, the copy
+  that crosses to `clk` and the clears of the four synchronizers from `clk`.
+  `make reset-proofs` stands in for them.
+- After `hresetn` falls the register file serves the bus for up to three
+  `hclk` edges, so `ahb_hreadyout` can stay low into the reset, where
+  AHB-Lite asks a slave to hold it high (doc/integration.rst).
+- The testbench's cases with `hresetn` between edges all ended with the row
+  written or the frame run at this clock phase; the row absent and no frame
+  outcomes of those cases were not reached. The window in which `rst_n` may
+  or may not leave FRAME_DONE set is not in the testbench.
+- Three surviving mutants are unproved in every configuration
+  (inv_xform.v:206, cfg_shadow.v:304, sram_256x64.v:39); `make
+  mutant-proofs-open` fails on the first two and the third has no proof
+  (runs/mutant_proofs.rst).
 - Port slack of mode shift under the hand-off SDC is not compared, since a
   plain timer loses the clock behind every clock gate while scan_en is high.
-- `ahb_htrans[0]` has only its pin shape in the GDS, no metal of its own.
-- The SRAM macros have typical timing views only, and their power is what
-  their Liberty states.
-- The cell count is over the plan's 50,000.
-- The hold estimate that the flow repairs against is up to 4.8 ps optimistic
-  on the compact layout (runs/compact.rst), inside the flow's 10 ps margin.
-- The delay cells are new to the compact layout. Only sign-off's gate-level
-  simulation and the project's netlist simulations of scan shift and reset
-  ran through them.
-- The ECO patch compares endpoints outside ahb_regs by random simulation
-  only; the proof of the whole routed netlist against the patched RTL covers
-  them. The testbench cannot see a refused write to rate-table word 6, and
-  sees one to word 7 only through ROW_PENDING.
-
-## Release 1.1
-
-| item | value |
-|---|---|
-| release commit | 0ab5d75 |
-| run | "release 1.1" in runs/ (runs/release_1_1.rst): `make signoff` in a fresh clone, 2026-12-25, 119 minutes |
-| verdict | SIGNOFF PASS with `--release` for release 1.0 (signoff/md_lane.toml) and for the ECO (signoff/md_lane_eco1.toml), lock compared, frozen passed |
-| layout | release 1.0's final layout with the ECO (runs/eco1.rst): 109 cells added, 22 removed, none moved or resized, 278 nets rerouted |
-
-![the ECO's cells highlighted near the north edge of the core](doc/images/md_lane_eco1.png)
-
-### What changed from release 1.0
-
-- A transfer taken with `ahb_hsize` other than word, or with `ahb_haddr[1:0]`
-  other than 0, gets the two-cycle ERROR response, and no register, staged
-  rate word, START, IRQ_STATUS bit or pending state moves
-  (doc/interface.rst, Register file and Requests that meet).
-- ID bits 7 to 0 are the revision: 0x00 in release 1.0, 0x01 in release 1.1.
-- The change is a patch (eco/rtl.patch, with eco/tb.patch and
-  eco/model.patch), applied by `make eco` to a copy under build/eco and laid
-  into release 1.0's routed database by a scripted ECO stage
-  (scripts/eco_patch.py, flow/eco.tcl). Six registers of ahb_regs changed.
-- `ahb_hsize` and `ahb_haddr[1:0]` are now read, each through an input
-  buffer, which leaves `ahb_htrans[0]` as the only unread input.
-
-### Targets and results of the ECO layout
-
-Figures from the run "release 1.1", signed off by `signoff run
-signoff/md_lane_eco1.toml --release` at SS, TT and FF with extracted
-parasitics and 5% OCV, against the same locked limits. Paths through the
-SRAM macros rest on their typical views and are estimates.
-
-| target | limit | measured | status |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup +23.4 ps at SS, hold +7.6 ps at FF, func and shift | met |
-| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | met |
-| intra 4x4 reconstruction loop | at most 32 cycles | 26 | met |
-| standard cells | about 50,000 planned, 100,000 ceiling | 81,339 in the patched synthesis, 99,558 placed | over plan |
-| die outline | 34,915 um2 (frozen) | unchanged, 34,914.6 um2 | met |
-| ECO: cells added, removed, resized, moved | at most 130, 22, 0, 0 (the ECO's plan) | 109, 22, 0, 0 | met |
-| ECO: nets rerouted | at most 400 | 278 | met |
-| frozen: pins, pin order, outline, placement, clock tree | unchanged | unchanged (placement except the 22 removed gates) | met |
-| SLVT share | at most 32% of cells | 6.4% | met |
-| static IR drop | 3% per rail | 1.98% | met |
-| power at the bench workload | reported | 66.7 mW, 40.6 mW of it the SRAM macros' Liberty figures | reported |
-| routing, DRC and LVS | clean | clean | met |
-| clock-domain crossings | every one listed | 8 of 8 | met |
-| equivalence of the routed netlist to the patched RTL | proved | proved (scan_en held at 0), and sign-off's equiv against the patched synthesis | met |
-| scan shift | every chain | 16 of 16 chains | met |
-| control outputs after reset | none unknown | none unknown, netlist and patched RTL | met |
-| bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
-| mutants, drawn on the patched design | 85% main draw, 70% control | 27 of 30 and 18 of 20 | met |
-
-### How each release is built
-
-At release 1.1, `make signoff` built and signed off both, in order: `make signoff-base`
-(release 1.0: `make layout`, its own checks, the mutant proofs, `signoff run
-signoff/md_lane.toml --release`, hand-off views in build/handoff) and `make
-signoff-eco` (release 1.1: `make eco`, the patched model's cases, its own
-checks on the ECO layout, `signoff run signoff/md_lane_eco1.toml --release`,
-hand-off views in build/handoff_eco1). The release 1.0 netlist that this
-rebuilds is the release 1.0 run's, byte for byte (runs/release_1_1.rst).
-
-### What stays open
-
-- signoff/pending is empty, and no testbench item is pending (there is no
-  tb/pending).
-- Three surviving mutants are unproved (inv_xform.v:206, cfg_shadow.v:296,
-  sram_256x64.v:39), in both releases; `make mutant-proofs-open` fails on the
-  first two and the third has no proof (runs/mutant_proofs.rst). Their proofs
-  also leave scan modes and the RTL's out-of-range reads (taken as 0) out.
-  The mutant proofs ran on release 1.0's RTL, not on the patched copy.
-- Port slack of mode shift under the hand-off SDC is not compared, since a
-  plain timer loses the clock behind every clock gate while scan_en is high.
-- `ahb_htrans[0]` (and in release 1.0 also `ahb_haddr[1:0]` and
+- `ahb_htrans[0]` (and in release 1.0's design also `ahb_haddr[1:0]` and
   `ahb_hsize[2:0]`) has only its pin shape in the GDS, no metal of its own.
 - The SRAM macros have typical timing views only, and their power is what
   their Liberty states.
 - The cell count is over the plan's 50,000.
-- About 2.5 ps of hold estimate optimism remains between global and detailed
-  routes (runs/hold_correlation.rst); the ECO's hold buffers were placed on
-  the same estimates, to the flow's 10 ps margin.
-- The ECO patch compares endpoints outside ahb_regs by random simulation
-  only; the proof of the whole routed netlist against the patched RTL covers
-  them. The testbench cannot see a refused write to rate-table word 6, and
-  sees one to word 7 only through ROW_PENDING.
 
-## Release 1.0
+## Earlier releases
 
-| item | value |
-|---|---|
-| release commit | bafdcda |
-| run | "release 1.0" in runs/ (runs/release_1_0.rst): `make signoff` in a fresh clone, 2026-12-24, 69 min 35 s |
-| verdict | SIGNOFF PASS with `--release`, lock compared, 29 checks passed |
-| layout | the same netlist as the closure pass, byte for byte; the picture above is that layout |
+Each release is described in its run record, with its figures, what it
+changed and what stayed open at the time.
 
-### Targets and results
+| release | commit | what it added | run record | verdict of its release run |
+|---|---|---|---|---|
+| 1.0 | bafdcda | the design, frozen at commit 64eee32 and changed at 0f37fc8 for a scan fault | runs/release_1_0.rst | SIGNOFF PASS |
+| 1.1 | 0ab5d75 | the ECO: sub-word and misaligned transfers refused (runs/eco1.rst) | runs/release_1_1.rst | SIGNOFF PASS for both |
+| 1.2 | 4b545fa | the compact derivative, 15.7% less die (runs/compact.rst) | runs/release_1_2.rst | SIGNOFF PASS for all three |
+| 1.3 | 6fd8622 | the power-recovery derivative, 40.67 mW against 66.70 mW (runs/power.rst) | runs/release_1_3.rst | SIGNOFF PASS for three, SIGNOFF FAIL for the derivative on its mutant draw |
 
-Figures from the run "release 1.0": the RTL of commit 0f37fc8, synthesized,
-placed and routed by `make layout`, then judged by the full `signoff run
---release` at SS, TT and FF with extracted parasitics and 5% OCV. The SRAM
-macros have typical timing views only, so the figures of paths through them
-are estimates.
-
-| target | limit | measured | status |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup +23.4 ps at SS, hold +7.6 ps at FF, func and shift | met |
-| cycles a macroblock (bench workload) | at most 1,900 | 1,218 | met |
-| intra 4x4 reconstruction loop | at most 32 cycles | 26, measured by the testbench in every run | met |
-| standard cells | about 50,000 planned, 100,000 ceiling | 81,358 synthesized (25,138 registers), 99,471 placed with scan, tree and repair | over plan |
-| die outline, 3:2 at 54% starting utilization | 34,915 um2 (frozen) | 227.664 x 153.360 um, 34,914.6 um2 | met |
-| SLVT share | at most 32% of cells | 6.4% | met |
-| static IR drop | 3% per rail | 1.98% | met |
-| power at the bench workload | reported | 66.7 mW, 40.6 mW of it the SRAM macros' Liberty figures | reported |
-| port registers around the mean arrival | 30 ps | 7.5 ps (sign-off), 9.6 ps at SS (own report) | met |
-| routing | M1 to M7, no marker | 0 markers, sign-off routing 6 of 6 | met |
-| DRC and LVS | clean | clean | met |
-| clock-domain crossings | every one listed | 8 of 8 | met |
-| equivalence of the routed netlist | proved | proved (scan_en held at 0) | met |
-| scan shift | every chain | 16 of 16 chains, every checked bit | met |
-| control outputs after reset | none unknown | none unknown, netlist and RTL | met |
-| bench, coverage | every run, 90% lines and branches | 12 of 12 runs, 99.7% and 98.9% | met |
-| mutants | 85% main draw, 70% control | 27 of 30 and 18 of 20 | met |
-
-### Hand-off views
+## Hand-off views
 
 `make handoff` builds them from the final layout into build/handoff, and
-`make signoff` runs it after the sign-off run, whose timing folder it needs.
-None is committed; doc/integration.rst describes each.
+`make signoff` runs it after the sign-off run, whose timing folder it needs
+(build/handoff_eco1, build/handoff_compact and build/handoff_lp for the other
+configurations). None is committed; doc/integration.rst describes each.
 
 | view | file | read back by `make handoff` |
 |---|---|---|
@@ -401,24 +180,6 @@ None is committed; doc/integration.rst describes each.
 
 To build them on a layout of one's own: `make layout`, then
 `signoff run signoff/md_lane.toml`, then `make handoff`.
-
-### What stays open
-
-- signoff/pending is empty, and no testbench item is pending (there is no
-  tb/pending).
-- Three surviving mutants are unproved (inv_xform.v:206, cfg_shadow.v:296,
-  sram_256x64.v:39); `make mutant-proofs-open` fails on the first two and
-  the third has no proof (runs/mutant_proofs.rst). Their proofs also leave
-  scan modes and the RTL's out-of-range reads (taken as 0) out.
-- Port slack of mode shift under the hand-off SDC is not compared, since a
-  plain timer loses the clock behind every clock gate while scan_en is high.
-- Six unread inputs (`ahb_haddr[1:0]`, `ahb_hsize[2:0]`, `ahb_htrans[0]`)
-  have only their pin shape in the GDS, no metal of their own.
-- The SRAM macros have typical timing views only, and their power is what
-  their Liberty states.
-- The cell count is over the plan's 50,000 (81,358 synthesized).
-- About 2.5 ps of hold estimate optimism remains between global and detailed
-  routes (runs/hold_correlation.rst).
 
 ## Documents
 
@@ -442,7 +203,7 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 |---|---|
 | `bash .ci/run` | the landing checks; this is the project's test command |
 | `make cases` | rewrites tests/cases from the reference model |
-| `make bench` | runs the twelve testbench runs in the simulator (release 1.0; the patched bench is build/eco/src/tb/run_bench.sh) |
+| `make bench` | runs the twelve testbench runs in the simulator (release 1.0's design; the patched bench is build/eco/src/tb/run_bench.sh) |
 | `make synth floorplan place cts route final` | the layout flow, each stage from the saved database of the one before |
 | `make layout` | every stage from synthesis to GDS, in order |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode of the final layout in build/handoff, read back and checked |
@@ -455,5 +216,6 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 | `make compact-layout` | the compact derivative from the patched synthesis to GDS, as FLOW_VARIANT compact |
 | `make congestion-picture` | the global-route congestion map of CHECK_STAGE as a picture in doc/images |
 | `make lp-layout` | the power-recovery derivative from the power-patched synthesis to GDS, as FLOW_VARIANT lp |
+| `make reset-proofs` | the proofs that the register file's reset rises only with an hclk edge and that the START outcome changes only as its acknowledge rises; `make reset-proofs-fault` must fail each on a faulty copy |
 | `make lp-bench`, `make gated-x-sim`, `make gated-proofs` | the bench, the closed-group X simulation and the gated-group proofs on the power-patched RTL, each with a `-fault` twin; `make gated-x-sim-all` forces the read registers too |
 | `make signoff` | rebuilds release 1.0 and then its ECO (release 1.1), and beside them the compact derivative and the power-recovery derivative, and for each runs the project's own checks, the full sign-off with the release bars (nothing may be open) and the hand-off views; `signoff-base`, `signoff-compact`, `signoff-lp` and `signoff-eco` run one each |
