@@ -70,14 +70,12 @@ The ECO
 runs/fabric_reset.rst (113 cells added, 26 removed, 247 nets rerouted). SLVT
 share, floorplan, clock report, scan shift and four-state reset passed with
 their fault twins. The proof of the routed netlist against the patched RTL
-ended::
-
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its
-    wall budget; no-proof no relation between the registers was found
-    hints: 28 compare points are not decided: _11366_[24]@1, ... (u_fwd_xform.coefficient_q)
-
-It ended the same way run alone on the same netlist, and without the
-synthesis hints after 1,416 s. The sign-off, run by hand::
+ended inconclusive (exit 2) when its 1800 s wall budget ran out: no relation
+between the registers was found, and 28 compare points of
+u_fwd_xform.coefficient_q stayed undecided (the checker's own lines are in
+tools/logs/eco1_equivalence.txt). It ended the same way run alone on the
+same netlist, and without the synthesis hints after 1,416 s. The sign-off,
+run by hand::
 
     PASS  frozen       6 of 6 items passed, 441 s
     PASS  rtl          7 of 7 items passed, 1470 s
