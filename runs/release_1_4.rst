@@ -96,6 +96,9 @@ the two syntheses were close and the check passed in minutes. The miss
 stands in signoff/pending. A reference made by applying the ECO's patch to
 release 1.0's synthesized netlist would remove the cause; it was not tried.
 
+The ECO's hand-off views, built by hand after its sign-off, were read back
+with every check passing, and their fault twins failed as they must.
+
 Compact derivative
 ------------------
 
