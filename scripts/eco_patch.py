@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Functional ECO patch of a routed netlist from a new synthesis of changed RTL."""
+"""Functional ECO patch of a routed netlist from a new synthesis of changed RTL.
+
+With --direct-ports and --netlist, the same patch is made on the base layout's
+synthesized netlist and written out: the synthesized netlist that the ECO
+layout carries, against which sign-off compares it."""
 
 import argparse
 import fnmatch
@@ -111,6 +115,8 @@ class Netlist:
         self.instances = {}   # name -> [cell, {pin: net}]
         self.driver = {}      # net -> (instance, pin) or ("<port>", name)
         self.loads = {}       # net -> set of (instance, pin)
+        self.ports = []       # (direction, name, msb, lsb) in declaration order
+        self.module = None
 
 
 def bit_names(name, msb, lsb):
@@ -161,6 +167,8 @@ def read_netlist(path, cells):
     while position < len(tokens):
         token = tokens[position]
         if token in ("module", "endmodule"):
+            if token == "module" and netlist.module is None:
+                netlist.module = tokens[position + 1].lstrip("\\")
             position += 1
             while position < len(tokens) and tokens[position - 1] != ";" and token == "module":
                 position += 1
@@ -177,6 +185,8 @@ def read_netlist(path, cells):
                     bits = bit_names(name, msb, lsb) if msb is not None else [name]
                     if msb is not None:
                         widths[name] = bits
+                    if token in ("input", "output", "inout"):
+                        netlist.ports.append((token, name, msb, lsb))
                     if token == "input":
                         netlist.inputs.extend(bits)
                     elif token == "output":
@@ -230,6 +240,51 @@ def read_netlist(path, cells):
     for port in netlist.outputs:
         netlist.loads.setdefault(port, set()).add(("<port>", port))
     return netlist
+
+
+SIMPLE = re.compile(r"[A-Za-z_][\w$]*$")
+
+
+def write_netlist(path, netlist, note):
+    """the netlist as structural Verilog: ports as declared, every other net a scalar wire"""
+    port_bits = set(netlist.inputs) | set(netlist.outputs)
+
+    def ref(net):
+        if net.startswith("1'b") or net in port_bits or SIMPLE.match(net):
+            return net
+        return "\\%s " % net
+
+    wires = set()
+    for cell, pins in netlist.instances.values():
+        wires.update(pins.values())
+    wires = sorted(net for net in wires if not net.startswith("1'b") and net not in port_bits)
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % note)
+        handle.write("module %s(%s);\n" % (netlist.module, ", ".join(name for _, name, _, _ in netlist.ports)))
+        for direction, name, msb, lsb in netlist.ports:
+            width = "" if msb is None else "[%d:%d] " % (msb, lsb)
+            handle.write("  %s %s%s;\n" % (direction, width, name))
+        for net in wires:
+            handle.write("  wire %s;\n" % ref(net))
+        for name, (cell, pins) in netlist.instances.items():
+            if cell == "<assign>":
+                handle.write("  assign %s = %s;\n" % (ref(pins["Y"]), ref(pins["A"])))
+                continue
+            connections = []
+            buses = {}
+            for pin, net in pins.items():
+                match = re.match(r"(\w+)\[(\d+)\]$", pin)
+                if match:
+                    buses.setdefault(match.group(1), {})[int(match.group(2))] = net
+                else:
+                    connections.append((pin, ref(net)))
+            for base, bits in buses.items():
+                if sorted(bits) != list(range(len(bits))):
+                    sys.exit("pin bus %s of %s has gaps" % (base, name))
+                connections.append((base, "{ %s }" % ", ".join(ref(bits[i]) for i in reversed(range(len(bits))))))
+            handle.write("  %s %s (\n%s\n  );\n"
+                         % (cell, ref(name), ",\n".join("    .%s(%s)" % c for c in connections)))
+        handle.write("endmodule\n")
 
 
 # simulation
@@ -447,7 +502,7 @@ def prove(work, name, gold, gate, sim_gold, sim_gate, points_gold, points_gate, 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("routed")
+    parser.add_argument("routed", help="the base: the routed netlist, or with --direct-ports its synthesized one")
     parser.add_argument("synthesized")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--prove-scope", action="append", default=[],
@@ -457,6 +512,9 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--direct-ports", action="store_true",
+                        help="the base is a synthesized netlist, whose input ports drive their loads directly")
+    parser.add_argument("--netlist", help="write the patched netlist here as structural Verilog")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     global LIB_COPIES
@@ -513,6 +571,8 @@ def main():
     unbuffered = set()
 
     def port_net(port):
+        if args.direct_ports:
+            return port
         sinks = routed.loads.get(port, set())
         if len(sinks) == 1:
             instance, pin = next(iter(sinks))
@@ -629,6 +689,8 @@ def main():
     patched = Netlist()
     patched.inputs = routed.inputs
     patched.outputs = routed.outputs
+    patched.ports = routed.ports
+    patched.module = routed.module
     patched.instances = {k: [c, dict(p)] for k, (c, p) in routed.instances.items() if k not in removed}
     for point, old_net, target in rewired:
         instance, pin = point.split("/", 1)
@@ -678,6 +740,10 @@ def main():
             handle.write("remove %s %s\n" % (instance, routed.instances[instance][0]))
     print("cells added %d, removed %d, nets added %d, input buffers %d"
           % (len(added), len(removed), len(new_nets), len(unbuffered)))
+    if args.netlist:
+        write_netlist(args.netlist, patched, "generated by scripts/eco_patch.py: %s with the changed cones of %s"
+                      % (os.path.relpath(args.routed), os.path.relpath(args.synthesized)))
+        print("netlist %s: %d instances" % (args.netlist, len(patched.instances)))
 
 
 def plain_libraries(libs):
