@@ -209,7 +209,7 @@ ECO_LOGS       = $(FLOW_WORK)/logs/asap7/md_lane/$(ECO_VARIANT)
 ECO_REPORTS    = $(FLOW_WORK)/reports/asap7/md_lane/$(ECO_VARIANT)
 ECO_LIBS       = $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)
 
-.PHONY: eco-sources eco-synth eco-patch eco-stage eco
+.PHONY: eco-sources eco-synth eco-patch eco-stage eco-reference eco-equivalence eco-equivalence-sources eco-equivalence-fault eco
 # The copy and its synthesis are redone only when the content of what they
 # are made from changes, so that layouts which read them can run meanwhile.
 ECO_INPUTS = cd $(PROJECT_ROOT) && find rtl tb model tests tools eco design.json -type f | LC_ALL=C sort | xargs sha256sum
@@ -248,6 +248,57 @@ eco-patch:
 	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	grep -E '^(endpoints|changed|round|cells)' $(ECO_DIR)/patch.log
 
+# The synthesized netlist that the ECO layout carries: the base layout's
+# synthesis with the same changed cones brought in by the same script, each
+# proved as in eco-patch. Sign-off compares the ECO layout with it.
+ECO_REFERENCE ?= $(ECO_DIR)/reference
+
+eco-reference:
+	test -f $(SYNTH_DIR)/md_lane.v || { echo "$(SYNTH_DIR)/md_lane.v is missing: make synth first"; exit 1; }
+	rm -rf $(ECO_REFERENCE) && mkdir -p $(ECO_REFERENCE)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_patch.py $(SYNTH_DIR)/md_lane.v $(ECO_DIR)/synth/md_lane.v \
+	  $(foreach lib,$(ECO_LIBS),--lib '$(lib)') --lib '$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib' \
+	  --prove-scope u_ahb_regs. --inserted 'scan_out*' --prefix $(ECO_VARIANT) --direct-ports \
+	  --out $(ECO_REFERENCE)/work --netlist $(ECO_REFERENCE)/md_lane.v \
+	  > $(ECO_REFERENCE)/patch.log 2>&1 || { tail -20 $(ECO_REFERENCE)/patch.log; exit 1; }
+	grep -E '^(endpoints|changed|round|cells|netlist)' $(ECO_REFERENCE)/patch.log
+
+# The ECO layout (FLOW_VARIANT eco1) proved equal to the synthesized netlist
+# that it carries, netlist against netlist. Its fault twin ties the data pin
+# of hresp_q, which the ECO rebuilt, to 0 in a copy of that netlist, and
+# passes only where eqcheck reports the difference (exit 1).
+ECO_EQCHECK_WORK = $(realpath $(PROJECT_ROOT)/build)/eqcheck/$(FLOW_VARIANT)
+
+eco-equivalence:
+	mkdir -p $(ECO_EQCHECK_WORK)/reference_in
+	cd $(FLOW_RESULTS) && NETLIST_STAGE=6_final NETLIST_FILE=$(ECO_EQCHECK_WORK)/6_final.noscan.v \
+	  $(LAYPNR_SCRIPT) $(PROJECT_ROOT)/flow/write_netlist.tcl > $(ECO_EQCHECK_WORK)/write_netlist.6_final.log 2>&1 \
+	  || { tail -5 $(ECO_EQCHECK_WORK)/write_netlist.6_final.log; exit 1; }
+	cp $(ECO_REFERENCE)/md_lane.v $(ECO_EQCHECK_WORK)/reference_in/md_lane.v
+	echo $(ECO_EQCHECK_WORK)/reference_in/md_lane.v > $(ECO_EQCHECK_WORK)/reference.f
+	$(EQCHECK_ENV) $(PROJECT_ROOT)/tools/eqcheck.sh $(ECO_EQCHECK_WORK)/reference $(ECO_EQCHECK_WORK)/6_final.noscan.v \
+	  "" $(ECO_EQCHECK_WORK)/reference.f scan
+
+# The patched sources against the synthesized netlist that the ECO layout
+# carries, without hints: the synthesis stages that eqcheck takes as hints
+# belong to one build of one RTL, and this netlist is no such build.
+eco-equivalence-sources:
+	mkdir -p $(ECO_EQCHECK_WORK)/reference_in
+	cp $(ECO_REFERENCE)/md_lane.v $(ECO_EQCHECK_WORK)/reference_in/md_lane.v
+	$(EQCHECK_ENV) $(PROJECT_ROOT)/tools/eqcheck.sh $(ECO_EQCHECK_WORK)/sources $(ECO_EQCHECK_WORK)/reference_in/md_lane.v \
+	  "" $(ECO_DIR)/synth/files.f
+
+eco-equivalence-fault:
+	test -f $(ECO_EQCHECK_WORK)/6_final.noscan.v || { echo "make eco-equivalence first"; exit 1; }
+	mkdir -p $(ECO_EQCHECK_WORK)/fault_in
+	$(PYTHON) $(PROJECT_ROOT)/scripts/netlist_fault.py $(ECO_REFERENCE)/md_lane.v $(ECO_EQCHECK_WORK)/fault_in/md_lane.v \
+	  --instance u_ahb_regs.hresp_q --pin D --value 0
+	echo $(ECO_EQCHECK_WORK)/fault_in/md_lane.v > $(ECO_EQCHECK_WORK)/fault.f
+	$(EQCHECK_ENV) $(PROJECT_ROOT)/tools/eqcheck.sh $(ECO_EQCHECK_WORK)/fault $(ECO_EQCHECK_WORK)/6_final.noscan.v \
+	  "" $(ECO_EQCHECK_WORK)/fault.f scan; status=$$?; \
+	  if [ $$status = 1 ]; then echo "eco-equivalence-fault: the tied pin was found (eqcheck exit 1)"; \
+	  else echo "eco-equivalence-fault: eqcheck exit $$status, where the difference must be found (exit 1)"; exit 1; fi
+
 eco-stage:
 	$(call stage_from,6_final.odb)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
@@ -264,7 +315,7 @@ eco-stage:
 	cp $(FLOW_WORK)/reports/asap7/md_lane/main/outline.txt $(ECO_REPORTS)/outline.txt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-eco: eco-synth eco-patch eco-stage
+eco: eco-synth eco-patch eco-stage eco-reference
 
 # Power-recovery derivative: lp/rtl.patch applied after the patches of eco/,
 # to a copy of its own, and that copy synthesized with the same script.
