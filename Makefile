@@ -172,9 +172,11 @@ signoff-base:
 	$(MAKE) handoff-fault
 
 # the ECO on the final layout of release 1.0, its own checks on the ECO
-# layout against the patched sources, and its sign-off. The equivalence
-# proof of the ECO layout can end undecided (runs/release_1_4.rst), so the
-# sign-off still runs and the target fails at its end.
+# layout against the patched sources, and its sign-off. The ECO layout is
+# proved equal to the synthesized netlist that it carries (eco-reference);
+# the proof of the patched sources against that netlist can end undecided
+# (runs/release_1_5.rst), so the sign-off still runs and the target fails
+# at its end.
 ECO_SIGNOFF_CONFIG := signoff/md_lane_eco1.toml
 ECO_VARIANT        ?= eco1
 ECO_FLOW            = FLOW_VARIANT=$(ECO_VARIANT)
@@ -191,7 +193,9 @@ signoff-eco:
 	$(MAKE) scan-shift-fault $(ECO_FLOW)
 	$(MAKE) scan-shift $(ECO_FLOW)
 	$(MAKE) reset-four-state-patched
-	$(MAKE) equivalence-final $(ECO_FLOW) $(ECO_SYNTH); echo $$? > build/equivalence_eco1.status
+	$(MAKE) eco-equivalence $(ECO_FLOW)
+	$(MAKE) eco-equivalence-fault $(ECO_FLOW)
+	$(MAKE) eco-equivalence-sources $(ECO_FLOW); echo $$? > build/equivalence_eco1.status
 	$(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --release
 	$(MAKE) handoff $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_eco1/timing

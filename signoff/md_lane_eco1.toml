@@ -3,7 +3,10 @@ design = "eco/design.json"
 patience = 3
 
 [vars]
-synth = "build/eco/synth"
+# the synthesized netlist that the ECO layout carries (make eco-reference):
+# the base layout's synthesis with the ECO's changed cones, which the
+# patched sources' own synthesis (build/eco/synth) is not
+synth = "build/eco/reference"
 flow = "build/flow/results/asap7/md_lane/eco1"
 base = "build/flow/results/asap7/md_lane/main"
 
