@@ -175,8 +175,8 @@ signoff-base:
 # layout against the patched sources, and its sign-off. The ECO layout is
 # proved equal to the synthesized netlist that it carries (eco-reference);
 # the proof of the patched sources against that netlist can end undecided
-# (runs/release_1_5.rst), so the sign-off still runs and the target fails
-# at its end.
+# (runs/release_1_5.rst), so it runs beside the sign-off and the target
+# fails at its end.
 ECO_SIGNOFF_CONFIG := signoff/md_lane_eco1.toml
 ECO_VARIANT        ?= eco1
 ECO_FLOW            = FLOW_VARIANT=$(ECO_VARIANT)
@@ -195,8 +195,11 @@ signoff-eco:
 	$(MAKE) reset-four-state-patched
 	$(MAKE) eco-equivalence $(ECO_FLOW)
 	$(MAKE) eco-equivalence-fault $(ECO_FLOW)
-	$(MAKE) eco-equivalence-sources $(ECO_FLOW); echo $$? > build/equivalence_eco1.status
-	$(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --release
+	{ $(MAKE) eco-equivalence-sources $(ECO_FLOW) > build/equivalence_eco1.log 2>&1; \
+	  echo $$? > build/equivalence_eco1.status; } & \
+	  $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --release; status=$$?; wait; \
+	  echo "=== eco-equivalence-sources, run beside the sign-off"; tail -n 4 build/equivalence_eco1.log; \
+	  test $$status -eq 0
 	$(MAKE) handoff $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT) \
 	  SIGNOFF_TIMING=$(CURDIR)/$(SIGNOFF_OUT)/md_lane_eco1/timing
 	$(MAKE) handoff-fault $(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/build/handoff_$(ECO_VARIANT)
