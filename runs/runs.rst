@@ -9,7 +9,10 @@ The first compact layout's WNS and hold are the placement estimates, and its
 area is sign-off's. The first power-recovery layout (SRAM gates alone) had only sign-off's
 power check, so its WNS is the flow's final estimate and its area the flow's
 design area less the macros; the second's RTL, with the inverse WHT gated,
-was never committed (runs/power.rst). Each run has a record of its own below. runs/signoff.csv holds
+was never committed (runs/power.rst). An ECO row's synthesized cells are
+those of the netlist that sign-off compared it with: the patched synthesis up
+to release 1.4, the netlist that the ECO layout carries from release 1.5.
+Each run has a record of its own below. runs/signoff.csv holds
 the main figures as the sign-off command wrote them with ``--record``, last
 for the layouts of the fabric reset change (runs/fabric_reset.rst); later
 runs are held to them within 2%.
@@ -60,6 +63,14 @@ release 1.4 compact         de976e7  PASS     81,361 syn   +25.6    0     7.0   
                                               99,145 pl
 release 1.4 (derivative)    de976e7  FAIL     80,136 syn   +24.4    0     7.9   1        0       16,730
                                               100,069 pl
+release 1.5                 de976e7  PASS     81,112 syn   +22.7    0     7.8   6        0       16,953
+                                              99,719 pl
+release 1.5 ECO             de976e7  PASS     81,195 syn   +22.7    0     7.8   n/a      0       16,961
+                                              99,806 pl
+release 1.5 compact         de976e7  PASS     81,361 syn   +25.6    0     7.0   9        0       16,677
+                                              99,145 pl
+release 1.5 (derivative)    de976e7  FAIL     80,136 syn   +24.4    0     7.9   1        0       16,730
+                                              100,069 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -84,3 +95,4 @@ Records
    release_1_3
    fabric_reset
    release_1_4
+   release_1_5

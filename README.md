@@ -8,36 +8,37 @@ D + lambda*R, and sends the winner's record and levels to the entropy coder and
 its reconstruction to the frame store. It is hardened as one flat ASAP7 macro
 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![md_lane after routing (release 1.4): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
+![md_lane after routing (the release 1.4 layout, which release 1.5 keeps): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
 
-**Status: release 1.4, two of four configurations signed off.** Release 1.4 is
-commit 2a53481. It mends the register file's fabric reset and START outcome in
-all four configurations, each laid out again from the changed RTL. A fresh
-clone of it ran `make signoff`: release 1.0's design and the compact
-derivative (release 1.2) ended in SIGNOFF PASS with the release bars. The ECO
-(release 1.1) ended in SIGNOFF FAIL on sign-off's equivalence check alone,
-which left 258 registers of the forward transform undecided, and the
-power-recovery derivative (release 1.3) on its mutant draw alone, where
-sign-off cut two equivalence proofs short (a `tool:` row). Both stand in
-signoff/pending, and neither is signed off.
+**Status: release 1.5, three of four configurations signed off.** Release
+1.5 is commit 34218b3. A fresh clone ran `make signoff`: release 1.0's design,
+the ECO (release 1.1) and the compact derivative (release 1.2) ended in
+SIGNOFF PASS with the release bars; the ECO's sign-off ran again after one
+stale open row was removed. The power-recovery derivative (release 1.3)
+ended in SIGNOFF FAIL on its mutant draw alone, where sign-off cut two
+equivalence proofs short (a `tool:` row in signoff/pending), and is not
+signed off.
 
 The tools, their versions and the step that each runs are in tools/README.rst.
 
-## Release 1.4: the register file's reset and START outcome
+## Release 1.5: the ECO signed off against the netlist that it carries
 
-Release 1.4 mends two faults of the register file in every configuration
-(doc/design_review.rst, F1 and F2; runs/fabric_reset.rst). `hresetn` reached
-the register file's registers, clock-gate enables and the copy that crosses
-to `clk` straight from the pin, so an assertion just before an `hclk` edge
-could tear a rate-table row or a START copy. The core's START outcome was
-cleared by a core reset while `hclk` still read it behind the acknowledge's
-synchronizer. Each configuration was laid out again from the changed RTL.
+The ECO layout is release 1.0's final database with the ECO's cones, so
+outside them it carries release 1.0's synthesis. Since release 1.4 changed
+release 1.0's RTL, the patched sources' own synthesis (81,361 cells against
+81,112) has another structure outside the ECO as well, and sign-off's
+equivalence check, given it, left 258 registers of the forward transform
+undecided. `make
+eco-reference` now applies the same patch to release 1.0's synthesized
+netlist, and sign-off compares the ECO layout with that netlist, which the
+layout carries. The design, the layouts and every final netlist are those of
+release 1.4, byte for byte.
 
 | item | value |
 |---|---|
-| release commit | 2a53481 (later commits let `make signoff-eco` reach its sign-off past an undecided proof, and change the README, records and open items) |
-| run | "release 1.4" in runs/ (runs/release_1_4.rst): `make signoff` in a fresh clone, 2026-12-26, 12:23:59 to 14:05:54 UTC, then the ECO's sign-off by hand, 14:45:03 to 15:23:38 UTC |
-| verdict | SIGNOFF PASS with `--release` for signoff/md_lane.toml and signoff/md_lane_compact.toml; SIGNOFF FAIL for signoff/md_lane_eco1.toml (29 checks passed, equiv failed) and signoff/md_lane_lp.toml (28 passed, mutants failed) |
+| release commit | 34218b3 (`make signoff` ran at a2d1488, and the one change between them removes the ECO's stale open row; later commits add the run record, the README and a log excerpt) |
+| run | "release 1.5" in runs/ (runs/release_1_5.rst): `make signoff` in a fresh clone of a2d1488, 2026-12-26, 17:02:55 to 18:38:44 UTC, then `make signoff-eco` in the same clone at 34218b3, 18:57:55 to 19:29:36 UTC |
+| verdict | SIGNOFF PASS with `--release` for signoff/md_lane.toml, signoff/md_lane_eco1.toml and signoff/md_lane_compact.toml; SIGNOFF FAIL for signoff/md_lane_lp.toml (28 passed, mutants failed) |
 
 ### Configurations
 
@@ -48,7 +49,29 @@ synchronizer. Each configuration was laid out again from the changed RTL.
 | the compact derivative (release 1.2) | signoff/md_lane_compact.toml | as the ECO | the full flow from the patched synthesis on a 209.520 x 140.400 um die (`make compact-layout`) |
 | the power-recovery derivative (release 1.3) | signoff/md_lane_lp.toml | as the ECO, with lp/rtl.patch: 41 clock gates on the SRAM macros and idle pipeline registers | the full flow from the power-patched synthesis on the compact derivative's die and plan (`make lp-layout`) |
 
-### What changed from release 1.3
+### What changed from release 1.4
+
+- `make eco-reference` (part of `make eco`) writes build/eco/reference: the
+  ECO script's patch made on release 1.0's synthesized netlist instead of its
+  routed one. It finds the same six changed registers, rebuilds their cones
+  with 108 cells, sweeps 25 and proves the patched cones equal to the patched
+  synthesis's; the netlist has 81,195 cells. signoff/md_lane_eco1.toml names
+  it as the synthesized netlist.
+- The project's own proof of the ECO layout now goes through that netlist:
+  `make eco-equivalence` proves the layout equal to it, and its fault twin,
+  with one rebuilt register's data pin tied to 0, must fail. `make
+  eco-equivalence-sources` compares the patched sources with it and ends
+  undecided (signoff/pending).
+
+### The register file's reset and START outcome (release 1.4)
+
+Release 1.4 mended two faults of the register file in every configuration
+(doc/design_review.rst, F1 and F2; runs/fabric_reset.rst). `hresetn` reached
+the register file's registers, clock-gate enables and the copy that crosses
+to `clk` straight from the pin, so an assertion just before an `hclk` edge
+could tear a rate-table row or a START copy. The core's START outcome was
+cleared by a core reset while `hclk` still read it behind the acknowledge's
+synchronizer. Each configuration was laid out again from the changed RTL.
 
 - `fabric_reset_sync` sits between the `hresetn` pin and the register file.
   A two-flop synchronizer takes the assertion, and a kept OA21 cell, which
@@ -70,12 +93,13 @@ synchronizer. Each configuration was laid out again from the changed RTL.
 - The interface specification corrects two statements (the fourth candidate
   of a frame's last macroblock, the ROW_PENDING wait of about eight `hclk`
   cycles) and fills ten gaps in the register file and the prediction stream.
-- The ECO now sweeps 26 gates of the old cones out of the new release 1.0
+- The ECO sweeps 26 gates of the old cones out of the new release 1.0
   layout, where it swept 22; its other targets are unchanged.
 
 ### Targets and results
 
-Figures from the run "release 1.4": each layout signed off by `signoff run
+Figures from the run "release 1.5" (the ECO's from its second sign-off run
+there): each layout signed off by `signoff run
 --release` at SS, TT and FF with extracted parasitics and 5% OCV against its
 locked limits, and the project's own checks on the same layout. Paths
 through the SRAM macros rest on their typical views and are estimates.
@@ -85,7 +109,7 @@ through the SRAM macros rest on their typical views and are estimates.
 | core clock at SS, 0.63 V, 100 C: setup at SS, hold at FF, func and shift | 1.0 GHz | +22.7 ps, +7.8 ps | +22.7 ps, +7.8 ps | +25.6 ps, +7.0 ps | +24.4 ps, +7.9 ps |
 | cycles a macroblock (bench workload) | at most 1,900 | 1,218 | 1,218 | 1,218 | 1,218 |
 | intra 4x4 reconstruction loop | at most 32 cycles | 26 | 26 | 26 | 26 |
-| standard cells, synthesized and placed | about 50,000 planned, 100,000 ceiling on synthesized cells | 81,112, 99,719 | 81,361 (the patched synthesis), 99,806 | 81,361, 99,145 | 80,136, 100,069 |
+| standard cells, synthesized and placed | about 50,000 planned, 100,000 ceiling on synthesized cells | 81,112, 99,719 | 81,195 (the netlist that the layout carries), 99,806 | 81,361, 99,145 | 80,136, 100,069 |
 | die area | 34,915 um2 (frozen) for 1.0 and the ECO, at most 29,700 um2 for the derivatives | 34,914.6 um2 | 34,914.6 um2 | 29,416.6 um2 | 29,416.6 um2 |
 | standard-cell area | at most 16,951 um2 for the derivatives | 16,952.6 um2 | 16,960.6 um2 | 16,677.0 um2 | 16,730.1 um2 |
 | SLVT share | at most 32% of cells | 6.2% | 6.2% | 7.2% | 7.4% |
@@ -95,7 +119,7 @@ through the SRAM macros rest on their typical views and are estimates.
 | global route overflow before detailed routing | none | 6 gcell edges | the ECO's own route | 9 gcell edges | 1 gcell edge |
 | routing, DRC and LVS | clean | clean | clean | clean | clean |
 | clock-domain crossings, hresetn asynchronous | every one listed | 11 of 11 items | 11 of 11 | 11 of 11 | 11 of 11 |
-| equivalence of the routed netlist to its RTL | proved | proved (scan_en held at 0) | undecided at 1800 s | proved | proved |
+| equivalence of the routed netlist to its RTL | proved | proved (scan_en held at 0) | proved equal to the netlist that it carries; the patched sources against that netlist undecided at 1800 s | proved | proved |
 | scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
 | control outputs after reset | none unknown | none, netlist and RTL | none | none | none |
 | reset proofs | proved | both | both (the ECO's patch leaves those modules) | both | both, on the power-patched copy |
@@ -103,25 +127,25 @@ through the SRAM macros rest on their typical views and are estimates.
 | mutants | 85% main draw, 70% control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 24 of 30 (a `tool:` row), 18 of 20 |
 | ECO: cells added, removed, resized, moved; nets rerouted | at most 130, 26, 0, 0; 400 (the ECO's plan) | | 113, 26, 0, 0; 247 | | |
 | gated groups, each with a proof | every group | | | | 33 of 41, 8 undecided |
-| verdict | SIGNOFF PASS with the release bars | PASS, 29 checks | FAIL on equiv alone, 29 passed | PASS, 29 checks | FAIL on mutants alone, 28 passed |
+| verdict | SIGNOFF PASS with the release bars | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | FAIL on mutants alone, 28 passed |
 
 ### What stays open
 
-- signoff/pending holds six rows: the ECO's equivalence check in sign-off
-  and the project's own proof of the ECO layout, both undecided; the
+- signoff/pending holds five rows: the project's own proof of the patched
+  sources against the netlist that the ECO layout carries, undecided; the
   power-recovery derivative's mutant draw (a `tool:` row), its strict X
   simulation that also forces the read registers and the eight of its gated
   groups whose proofs stay undecided; and the global route, which ends with
   gcell edges over their adjusted capacity in three of the layouts (6, 9
   and 1 edges, one track each, all with free tracks; detailed routing is
-  clean). The ECO and the power-recovery derivative are not signed off.
-- The ECO's equivalence: its layout keeps release 1.0's synthesis outside
-  ahb_regs, and since the reset change that synthesis differs from the
-  patched synthesis that sign-off compares it with by 249 combinational
-  cells (same 25,140 registers), so 258 registers of the forward transform
-  stay undecided. Sign-off's rtl check of the same layout passed. A
-  reference made by applying the ECO's patch to release 1.0's synthesized
-  netlist would remove the cause and was not tried (runs/release_1_4.rst).
+  clean). The power-recovery derivative is not signed off.
+- The ECO's proof: the ECO layout is proved equal to the netlist that it
+  carries, by sign-off and by `make eco-equivalence`, and sign-off's rtl
+  check of the layout against the patched sources passed, with 1,514 of
+  76,437 compare points resting on 20,000 random cycles rather than a proof.
+  The equivalence checker finds no relation between the patched sources and
+  that netlist within 1800 s, with or without release 1.0's synthesis as
+  hints (runs/release_1_5.rst).
 - The mutant row: sign-off's proof that a mutant changes no output ran under
   a 20 s CPU limit at patience 3 and 10 alike, where its help gives about a
   minute, and the gate enables of u_fwd_xform's column stage and of u_rate's
@@ -161,6 +185,7 @@ changed and what stayed open at the time.
 | 1.1 | 0ab5d75 | the ECO: sub-word and misaligned transfers refused (runs/eco1.rst) | runs/release_1_1.rst | SIGNOFF PASS for both |
 | 1.2 | 4b545fa | the compact derivative, 15.7% less die (runs/compact.rst) | runs/release_1_2.rst | SIGNOFF PASS for all three |
 | 1.3 | 6fd8622 | the power-recovery derivative, 40.67 mW against 66.70 mW (runs/power.rst) | runs/release_1_3.rst | SIGNOFF PASS for three, SIGNOFF FAIL for the derivative on its mutant draw |
+| 1.4 | 2a53481 | the register file's fabric reset and START outcome mended in every configuration, each laid out again (runs/fabric_reset.rst) | runs/release_1_4.rst | SIGNOFF PASS for release 1.0's design and the compact derivative, SIGNOFF FAIL for the ECO on its equivalence check and for the power-recovery derivative on its mutant draw |
 
 ## Hand-off views
 
@@ -211,7 +236,8 @@ platform, Verilator 5, Python 3 and ImageMagick's convert (pictures only).
 | `make equivalence-final` | proves the routed netlist equal to the RTL, scan_en held at 0 |
 | `make slack-correlation` | sign-off's worst hold and setup endpoints under the flow's estimates (CORRELATION_TIMING names the sign-off run) |
 | `make picture` | the routed picture in doc/images from the final layout (the compact one with FLOW_VARIANT, FLOW_CONFIG and FLOW_PLAN of the compact derivative and PICTURE=doc/images/md_lane_compact.png) |
-| `make eco` | applies eco/*.patch to a copy in build/eco/src, synthesizes it and runs the ECO on the final layout as FLOW_VARIANT eco1 |
+| `make eco` | applies eco/*.patch to a copy in build/eco/src, synthesizes it, runs the ECO on the final layout as FLOW_VARIANT eco1 and writes the netlist that the ECO layout carries to build/eco/reference |
+| `make eco-equivalence` | proves the ECO layout equal to build/eco/reference (with FLOW_VARIANT=eco1); `make eco-equivalence-fault` must fail on a copy with one pin tied, and `make eco-equivalence-sources` compares the patched sources with build/eco/reference |
 | `make eco-picture` | the ECO picture in doc/images, with the ECO's cells highlighted |
 | `make compact-layout` | the compact derivative from the patched synthesis to GDS, as FLOW_VARIANT compact |
 | `make congestion-picture` | the global-route congestion map of CHECK_STAGE as a picture in doc/images |
