@@ -43,7 +43,7 @@ patched sources it was undecided in release 1.4 with the patched synthesis
 as hints and without hints. On the same netlists, before this run:
 
 ========================================================= ====================
-proof (tools/eqcheck.sh, 1800 s budget)                   result
+proof (the equivalence checker, 1800 s budget)            result
 ========================================================= ====================
 ECO layout against the patched sources, release 1.0's     undecided at 1,379 s
 synthesis stages as hints (8 threads)
