@@ -38,24 +38,22 @@ equiv, size                      PASS, 6 of 6 items in 40 s; 2 of 2
 gatesim                          PASS, 24 of 24 items, 1180 s
 ================================ ===========================================
 
-The project's own proof of the ECO layout went the same way. Against the
-patched sources it was undecided in release 1.4 with the patched synthesis
-as hints and without hints. On the same netlists, before this run:
+The project's own proof of the ECO layout against the patched sources was
+undecided in release 1.4, with the patched synthesis as hints and without
+hints. On the same netlists, before this run:
 
-========================================================= ====================
-proof (the equivalence checker, 1800 s budget)            result
-========================================================= ====================
-ECO layout against the patched sources, release 1.0's     undecided at 1,379 s
-synthesis stages as hints (8 threads)
-ECO layout against build/eco/reference, netlist against   equivalent in 9 s
-netlist (3 threads)
-the same with u_ahb_regs.hresp_q's D tied to 0            not equivalent, at
-(``scripts/netlist_fault.py``)                            ahb_hresp
-patched sources against build/eco/reference, release      undecided at 1,308 s
-1.0's synthesis stages as hints (3 threads)
-patched sources against build/eco/reference, no hints     undecided at 1,221 s
-(4 threads)
-========================================================= ====================
+- the ECO layout against the patched sources, with release 1.0's synthesis
+  stages as hints (8 threads): undecided at 1,379 s;
+- the ECO layout against build/eco/reference, netlist against netlist (3
+  threads): equivalent in 9 s;
+- the same with u_ahb_regs.hresp_q's D tied to 0 by
+  ``scripts/netlist_fault.py``: not equivalent, at ahb_hresp;
+- the patched sources against build/eco/reference, with release 1.0's
+  synthesis stages as hints (3 threads): undecided at 1,308 s;
+- the same without hints (4 threads): undecided at 1,221 s.
+
+Each ran under the equivalence checker's 1800 s budget, and each undecided
+one found no relation between the registers.
 
 A combinational proof in Yosys of the 96 endpoints of
 u_fwd_xform.coefficient_q, release 1.0's synthesis against the patched
