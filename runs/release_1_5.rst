@@ -143,7 +143,9 @@ twins failed as they must.
 ``make eco-equivalence-sources`` ended undecided in both runs (at 1,416 s and
 1,399 s of its 1800 s budget, no relation between the registers found), as
 signoff/pending says (eco_equivalence_sources), so ``make signoff-eco`` fails
-at its end.
+at its end. After the run, the same proof on the same netlists with a 5400 s
+budget on eight threads, from the project's checkout, was undecided at
+3,409 s in the same way.
 
 Power-recovery derivative
 -------------------------
