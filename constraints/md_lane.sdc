@@ -83,8 +83,9 @@ set_output_delay {*}$fabric -max 900 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # hresetn is asserted at any time against hclk and reaches the register file
-# only through its synchronizer, so only its release, which the AHB system
-# drives from an hclk edge, is timed.
+# only through its synchronizer, and the bus outputs through a flop of their
+# own, so only its release, which the AHB system drives from an hclk edge, is
+# timed.
 set_false_path -fall_from [get_ports hresetn]
 
 # scan

@@ -234,8 +234,9 @@ Fabric reset and START outcome
 
 Two faults of the register file's reset and crossing logic, present in
 releases 1.0 to 1.3, are answered in every configuration by the change below
-(F1 and F2). The change was then reviewed against the specification by a
-reviewer who had no part in it, and F3 to F6 are the cases that were found.
+(F1 and F2). The change was then checked against the specification, and F3
+to F6 are the cases that were found. F4 was first stated in the integration
+notes as a deviation and is mended in release 1.6.
 
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
 | id  | severity | failing case                        | fix                                      | covered by                |
@@ -263,11 +264,14 @@ reviewer who had no part in it, and F3 to F6 are the cases that were found.
 |     |          | at the third reset edge, after a    |                                          | absent                    |
 |     |          | word-7 write two edges before.      |                                          |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
-| F4  | minor    | HREADYOUT stays low for up to three | Stated in the integration notes. Masters | reset_sweep: HREADYOUT    |
-|     |          | edges after hresetn falls, where    | drive IDLE in reset, so no transfer is   | checked from the third    |
-|     |          | AHB-Lite asks for it high during    | affected.                                | edge                      |
-|     |          | reset, and a two-cycle ERROR can    |                                          |                           |
-|     |          | end after one cycle.                |                                          |                           |
+| F4  | serious  | HREADYOUT stays low for up to three | A flop of fabric_reset_sync takes the    | reset_sweep: HREADYOUT    |
+|     |          | edges after hresetn falls, where    | pin at every hclk edge and holds         | and HRESP checked from    |
+|     |          | AHB-Lite asks for it high during    | HREADYOUT high and HRESP low from the    | the second edge, with a   |
+|     |          | reset, and a two-cycle ERROR can    | first edge that sees hresetn low until   | configuration write, a    |
+|     |          | end after one cycle.                | the edge after its release. It feeds no  | rate-table write and a    |
+|     |          |                                     | functional register, so the register     | START held in wait states |
+|     |          |                                     | file's state and its reset are           | when hresetn falls        |
+|     |          |                                     | unchanged.                               |                           |
 +-----+----------+-------------------------------------+------------------------------------------+---------------------------+
 | F5  | minor    | irq was written as the OR of        | irq is high when a status bit and its    | bus and reset_sweep: irq  |
 |     |          | IRQ_STATUS and IRQ_ENABLE, which    | enable bit are both set.                 | against both registers    |

@@ -149,7 +149,10 @@ pins                                         direction edge  layer       clock
 Chain 15 of ``scan_in`` and ``scan_out`` is on ``hclk``. ``rst_n`` is
 asynchronous and enters through a two-flop synchronizer. The assertion of
 ``hresetn`` is asynchronous and enters through a two-flop synchronizer, and
-its release is timed as an ``hclk`` input.
+its release is timed as an ``hclk`` input. One more flop takes the assertion
+at the first ``hclk`` edge and drives only the gates in front of
+``ahb_hreadyout`` and ``ahb_hresp``, so a metastable value has until the
+master's next sample, less the output budget, to settle.
 
 Clocks and resets
 -----------------
@@ -160,14 +163,14 @@ crossing is a four-phase handshake. ``rst_n`` may be asserted and released at
 any time, for at least 16 cycles of ``clk``. ``hresetn`` may be asserted at
 any time, must be released on an ``hclk`` edge, as AHB-Lite requires, and is
 held low for at least 10 cycles of ``hclk`` and high for at least two cycles
-of ``hclk`` between two assertions. The register file takes its reset values
-at the third rising edge of ``hclk`` that sees it low. Until then it serves
-the bus as before, so ``ahb_hreadyout`` can stay low for up to three edges
-after ``hresetn`` falls, where AHB-Lite asks a slave to hold it high during
-reset, and a two-cycle ERROR response can end after its first cycle. A master
-drives IDLE while in reset, so neither reaches a transfer, but a protocol
-checker at the SoC level will flag the first. During scan shift both clocks run at 100 MHz, ``scan_en`` and
-``test_mode`` are high, and the 16 chains run from ``scan_in`` to
+of ``hclk`` between two assertions. From the first rising edge of ``hclk``
+that sees ``hresetn`` low until the edge after its release,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite asks of a slave
+in reset, so a transfer held in wait states or in an ERROR response ends at
+the next edge. The register file takes its reset values at the third such
+edge (interface specification, Requests that meet).
+
+During scan shift both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high, and the 16 chains run from ``scan_in`` to
 ``scan_out`` (chain 15 on ``hclk``, chains 0 to 14 on ``clk``). A scan chain
 passes through inverting scan flops, so a chain's output is its input
 inverted once for each flop. The layout flow writes the chain order and
@@ -180,8 +183,8 @@ Port timing
 The budgets count from the mean clock arrival at the block's registers:
 650 ps in and out on the motion-search port, 450 ps on the entropy-coder and
 frame-store ports, and 900 ps of the ``hclk`` period on the AHB-Lite port and
-``irq``. Every output comes from a flop and every input goes to a flop near
-its pin.
+``irq``. Every output comes from a flop, ``ahb_hreadyout`` and
+``ahb_hresp`` through one gate, and every input goes to a flop near its pin.
 
 Inside the block the worst hold slack is +7.6 ps at FF and the worst setup
 slack +23.4 ps at SS (run "closure pass" in runs/). Flat timing at a top can read

@@ -4,7 +4,9 @@ Merrickite-MD interface
 ``md_lane`` has four streaming ports on the core clock ``clk``, an AHB-Lite
 slave on the fabric clock ``hclk``, an interrupt and the scan ports. Every
 stream uses valid/ready: a beat is transferred at a rising edge of ``clk``
-where both are high. Every output of the block comes straight from a flop.
+where both are high. Every output of the block comes straight from a flop,
+except ``ahb_hreadyout`` and ``ahb_hresp``, which pass one gate that holds the
+bus response idle while ``hresetn`` is low.
 
 Ports
 -----
@@ -325,10 +327,22 @@ sub-word or misaligned transfer while ROW_PENDING   two-cycle ERROR response at 
                                                     is acknowledged as usual
 sub-word or misaligned transfer taken in the cycle  two-cycle ERROR response; the word write
 that completes a word write                         completes as usual
-transfer while ``hresetn`` is low, up to the        taken as if ``hresetn`` were high; the
-second rising edge of ``hclk`` that sees it low     register file takes its reset values at
-                                                    the third such edge, which ends a
-                                                    transfer in its data phase
+transfer in its data phase when ``hresetn`` falls,  HREADYOUT high and OKAY from the first
+with wait states or an ERROR response               rising edge of ``hclk`` that sees
+                                                    ``hresetn`` low, so the master sees the
+                                                    transfer end at the second. A
+                                                    configuration or rate-table word is
+                                                    written only if its wait states end by
+                                                    the first such edge; a START behind
+                                                    ROW_PENDING can still be taken up to the
+                                                    second
+transfer while ``hresetn`` is low, up to the        OKAY with no wait state; the register
+second rising edge of ``hclk`` that sees it low     file serves it as if ``hresetn`` were
+                                                    high and takes its reset values at the
+                                                    third such edge, so a read returns its
+                                                    register and a write is written only if
+                                                    it needs no wait state and is taken at
+                                                    the first
 transfer while ``hresetn`` is low, from the third   OKAY with no wait state, and nothing
 rising edge of ``hclk`` that sees it low            changes, for word and sub-word transfers
                                                     alike

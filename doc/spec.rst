@@ -463,12 +463,16 @@ reset. ``hresetn`` may be asserted at any time but is released on an
 ``hclk`` edge by the AHB system. ``fabric_reset_sync`` passes the assertion
 through a two-flop synchronizer and a kept gate that the synchronizer holds
 low, so the register file takes its reset values at the third rising edge of
-``hclk`` that sees ``hresetn`` low, and no register or clock-gate enable sees
-the pin change between edges. The reset crosses to ``clk`` from a register
+``hclk`` that sees ``hresetn`` low, and no register of the register file and
+no clock-gate enable sees the pin change between edges. The reset crosses to ``clk`` from a register
 (``fabric_reset_q``). The release passes the gate at once, so a transfer in
 the first cycle after ``hresetn`` rises is served, and it clears the
-synchronizer at the next edge. In ``test_mode`` the pin drives
-the reset directly. Each clock gate's enable is its functional enable OR its
+synchronizer at the next edge. A separate flop of ``fabric_reset_sync``
+(``bus_reset_q``) takes the pin at every edge and feeds only the bus outputs:
+``ahb_hreadyout`` is forced high and ``ahb_hresp`` low from the first edge that
+sees ``hresetn`` low until the first edge after its release, as AHB-Lite
+requires of a slave in reset, while the register file's own state runs on
+until the third edge. In ``test_mode`` the pin drives the reset directly. Each clock gate's enable is its functional enable OR its
 domain's reset, so gated flops see a clock edge while reset is held.
 
 ========= ======================= ==========================================

@@ -1,6 +1,7 @@
 module ahb_regs (
     input  wire         hclk,
     input  wire         fabric_reset,
+    input  wire         bus_reset,
     input  wire         scan_en,
     input  wire         ahb_hsel,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -500,8 +501,9 @@ module ahb_regs (
         .perf_recon        (perf_recon)
     );
 
-    assign ahb_hreadyout = hreadyout_q;
-    assign ahb_hresp = hresp_q;
+    // idle response from the first hclk edge that sees hresetn low
+    assign ahb_hreadyout = hreadyout_q | bus_reset;
+    assign ahb_hresp = hresp_q & ~bus_reset;
     assign ahb_hrdata = hrdata_q;
     assign irq = irq_q;
 

@@ -2,7 +2,8 @@ module fabric_reset_sync (
     input  wire hclk,
     input  wire hresetn,
     input  wire test_mode,
-    output wire fabric_reset
+    output wire fabric_reset,
+    output wire bus_reset
 );
 
     wire pin_reset;
@@ -28,5 +29,16 @@ module fabric_reset_sync (
         .pin_reset  (pin_reset),
         .reset      (fabric_reset)
     );
+
+    // AHB-Lite asks for HREADYOUT high during reset. This flop takes the
+    // assertion at the first edge that sees it and feeds only the bus
+    // outputs, which the master samples a full hclk cycle later.
+    reg bus_reset_q;
+
+    always @(posedge hclk) begin
+        bus_reset_q <= pin_reset;
+    end
+
+    assign bus_reset = bus_reset_q;
 
 endmodule

@@ -88,12 +88,14 @@ module md_lane #(
     );
 
     wire         fabric_reset;
+    wire         bus_reset;
 
     fabric_reset_sync u_fabric_reset_sync (
         .hclk         (hclk),
         .hresetn      (hresetn),
         .test_mode    (test_mode),
-        .fabric_reset (fabric_reset)
+        .fabric_reset (fabric_reset),
+        .bus_reset    (bus_reset)
     );
 
     // register file
@@ -122,6 +124,7 @@ module md_lane #(
     ahb_regs u_ahb_regs (
         .hclk          (hclk),
         .fabric_reset  (fabric_reset),
+        .bus_reset     (bus_reset),
         .scan_en       (scan_en),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),

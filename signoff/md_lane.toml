@@ -121,6 +121,12 @@ to = ["u_fabric_reset_sync.u_sync.stage1"]
 reason = "the assertion of the fabric reset pin, through a two-flop synchronizer that the pin's release clears"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.bus_reset_q"]
+reason = "the bus outputs' reset flop, which takes the pin at every hclk edge so that HREADYOUT is high and HRESP OKAY from the first edge that sees the assertion, as AHB-Lite asks; it feeds no functional register, only the gates in front of ahb_hreadyout and ahb_hresp, which the master samples an hclk cycle later"
+
+[[crossing]]
 scheme = "qualified"
 from = ["hresetn"]
 reason = "the fabric reset pin reaches the register file only through the kept gate of fabric_reset_sync, which the synchronizer of its assertion holds low; the release is synchronous to hclk and timed"

@@ -125,6 +125,12 @@ to = ["u_fabric_reset_sync.u_sync.stage1"]
 reason = "the assertion of the fabric reset pin, through a two-flop synchronizer that the pin's release clears"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.bus_reset_q"]
+reason = "the bus outputs' reset flop, which takes the pin at every hclk edge so that HREADYOUT is high and HRESP OKAY from the first edge that sees the assertion, as AHB-Lite asks; it feeds no functional register, only the gates in front of ahb_hreadyout and ahb_hresp, which the master samples an hclk cycle later"
+
+[[crossing]]
 scheme = "qualified"
 from = ["hresetn"]
 reason = "the fabric reset pin reaches the register file only through the kept gate of fabric_reset_sync, which the synchronizer of its assertion holds low; the release is synchronous to hclk and timed"
@@ -164,14 +170,14 @@ start = "$base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # the gates that the patch sweeps out of the old cones (build/eco/patch/plan.txt)
-except = ["_109132_", "_128854_", "_128853_", "hold18107", "_128232_", "_128336_", "_119823_", "_120514_",
-  "_120513_", "_109236_", "_108682_", "_093459_", "_108681_", "_128992_", "_128991_", "_128754_", "_128753_",
-  "_128990_", "_120840_", "_093475_", "_093474_", "_108446_", "_121208_", "_119958_", "_108680_", "_108679_"]
+except = ["_110493_", "_134038_", "_134037_", "_127258_", "_127265_", "_127264_", "_110280_", "_110279_",
+  "_110278_", "_110277_", "_096171_", "_127261_", "_127260_", "_127292_", "_127291_", "_127290_", "_127288_",
+  "_110394_", "_110393_", "_110392_", "_127289_", "_119042_", "_127287_", "_110275_", "_110274_"]
 reason = "the ECO replaces the fan-in cones of six ahb_regs registers, and these gates of the old cones drive nothing afterwards"
 
-# targets of the ECO, from its plan: 103 gates of the new cones, an input
+# targets of the ECO, from its plan: 102 gates of the new cones, an input
 # buffer for each of the five ports that had no loads, at most four hold
-# buffers in front of each of the six changed registers, and the 26 gates
+# buffers in front of each of the six changed registers, and the 25 gates
 # swept out; no start cell moves or changes size
 [[goal]]
 figure = "cells_added"
