@@ -14,7 +14,7 @@ those of the netlist that sign-off compared it with: the patched synthesis up
 to release 1.4, the netlist that the ECO layout carries from release 1.5.
 Each run has a record of its own below. runs/signoff.csv holds
 the main figures as the sign-off command wrote them with ``--record``, last
-for the layouts of the fabric reset change (runs/fabric_reset.rst); later
+for the layouts of the bus outputs' reset flop (runs/bus_reset.rst); later
 runs are held to them within 2%.
 
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
@@ -71,6 +71,22 @@ release 1.5 compact         de976e7  PASS     81,361 syn   +25.6    0     7.0   
                                               99,145 pl
 release 1.5 (derivative)    de976e7  FAIL     80,136 syn   +24.4    0     7.9   1        0       16,730
                                               100,069 pl
+bus reset, layouts          64c0b89  sign-off 81,108 syn   +26.2    0     7.2   1        0       17,072
+                                              100,702 pl
+bus reset, ECO              64c0b89  sign-off 81,185 syn   +26.3    0     7.2   n/a      0       17,079
+                                              100,784 pl
+bus reset, compact          64c0b89  PASS     80,917 syn   +29.0    0     8.3   96       0       16,714
+                                              99,205 pl
+bus reset, derivative       64c0b89  OPEN     80,131 syn   +20.0    0     7.7   2        0       16,738
+                                              99,804 pl
+release 1.6                 64c0b89  PASS     81,108 syn   +26.2    0     7.2   1        0       17,072
+                                              100,702 pl
+release 1.6 ECO             64c0b89  PASS     81,185 syn   +26.3    0     7.2   n/a      0       17,079
+                                              100,784 pl
+release 1.6 compact         64c0b89  PASS     80,917 syn   +29.0    0     8.3   96       0       16,714
+                                              99,205 pl
+release 1.6 (derivative)    64c0b89  FAIL     80,131 syn   +20.0    0     7.7   2        0       16,738
+                                              99,804 pl
 =========================== ======== ======== ============ ======== ===== ===== ======== ======= ========
 
 Records
@@ -96,3 +112,5 @@ Records
    fabric_reset
    release_1_4
    release_1_5
+   bus_reset
+   release_1_6

@@ -8,37 +8,39 @@ D + lambda*R, and sends the winner's record and levels to the entropy coder and
 its reconstruction to the frame store. It is hardened as one flat ASAP7 macro
 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![md_lane after routing (the release 1.4 layout, which release 1.5 keeps): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
+![md_lane after routing (the release 1.6 layout): u_pred, u_src1 and u_src0 in the west column, u_rate at the north edge, the four edge SRAMs on the south edge](doc/images/md_lane_routed.png)
 
-**Status: release 1.5, three of four configurations signed off.** Release
-1.5 is commit 34218b3. A fresh clone ran `make signoff`: release 1.0's design,
-the ECO (release 1.1) and the compact derivative (release 1.2) ended in
-SIGNOFF PASS with the release bars; the ECO's sign-off ran again after one
-stale open row was removed. The power-recovery derivative (release 1.3)
-ended in SIGNOFF FAIL on its mutant draw alone, where sign-off cut two
+**Status: release 1.6, three of four configurations signed off.** Release
+1.6 is commit 54eafed. A fresh clone ran `make signoff`: release 1.0's
+design, the ECO (release 1.1) and the compact derivative (release 1.2) ended
+in SIGNOFF PASS with the release bars. The power-recovery derivative (release
+1.3) ended in SIGNOFF FAIL on its mutant draw alone, where sign-off cut two
 equivalence proofs short (a `tool:` row in signoff/pending), and is not
 signed off.
 
 The tools, their versions and the step that each runs are in tools/README.rst.
 
-## Release 1.5: the ECO signed off against the netlist that it carries
+## Release 1.6: HREADYOUT high during hresetn
 
-The ECO layout is release 1.0's final database with the ECO's cones, so
-outside them it carries release 1.0's synthesis. Since release 1.4 changed
-release 1.0's RTL, the patched sources' own synthesis (81,361 cells against
-81,112) has another structure outside the ECO as well, and sign-off's
-equivalence check, given it, left 258 registers of the forward transform
-undecided. `make
-eco-reference` now applies the same patch to release 1.0's synthesized
-netlist, and sign-off compares the ECO layout with that netlist, which the
-layout carries. The design, the layouts and every final netlist are those of
-release 1.4, byte for byte.
+In every configuration the register file now holds HREADYOUT high and HRESP
+low while `hresetn` is low, as AHB-Lite asks of a slave in reset, and each
+configuration was laid out again from the changed RTL (runs/bus_reset.rst).
 
-| item | value |
-|---|---|
-| release commit | 34218b3 (`make signoff` ran at a2d1488, and the one change between them removes the ECO's stale open row; later commits add the run record, the README and a log excerpt) |
-| run | "release 1.5" in runs/ (runs/release_1_5.rst): `make signoff` in a fresh clone of a2d1488, 2026-12-26, 17:02:55 to 18:38:44 UTC, then `make signoff-eco` in the same clone at 34218b3, 18:57:55 to 19:29:36 UTC |
-| verdict | SIGNOFF PASS with `--release` for signoff/md_lane.toml, signoff/md_lane_eco1.toml and signoff/md_lane_compact.toml; SIGNOFF FAIL for signoff/md_lane_lp.toml (28 passed, mutants failed) |
+- A flop of `fabric_reset_sync` (`bus_reset_q`) samples the `hresetn` pin at
+  every `hclk` edge and drives one gate in front of `ahb_hreadyout` and one
+  in front of `ahb_hresp`. From the first edge that sees `hresetn` low until
+  the first edge after its release the bus shows HREADYOUT high and OKAY.
+- The flop feeds no functional register, so the register file's state, its
+  reset at the third edge, the whole-or-absent rate-table row and START copy,
+  the first access after the release and the minimum reset lengths are as
+  in release 1.4. The interface specification (Requests that meet) gives
+  which held writes are still written.
+- Sign-off's crossing check lists the flop with scheme `other` in each
+  configuration.
+- The testbench's reset_sweep run holds a configuration write, a rate-table
+  write and a START in wait states when `hresetn` falls, and the bench's
+  reset monitor requires HREADYOUT high and HRESP low from the second edge
+  that sees `hresetn` low in every run. Both failed on release 1.5's RTL.
 
 ### Configurations
 
@@ -49,83 +51,54 @@ release 1.4, byte for byte.
 | the compact derivative (release 1.2) | signoff/md_lane_compact.toml | as the ECO | the full flow from the patched synthesis on a 209.520 x 140.400 um die (`make compact-layout`) |
 | the power-recovery derivative (release 1.3) | signoff/md_lane_lp.toml | as the ECO, with lp/rtl.patch: 41 clock gates on the SRAM macros and idle pipeline registers | the full flow from the power-patched synthesis on the compact derivative's die and plan (`make lp-layout`) |
 
-### What changed from release 1.4
+The ECO layout carries release 1.0's synthesis outside the ECO's cones, so
+sign-off compares it with build/eco/reference (`make eco-reference`, part of
+`make eco`): the ECO script's patch applied to release 1.0's synthesized
+netlist.
 
-- `make eco-reference` (part of `make eco`) writes build/eco/reference: the
-  ECO script's patch made on release 1.0's synthesized netlist instead of its
-  routed one. It finds the same six changed registers, rebuilds their cones
-  with 108 cells, sweeps 25 and proves the patched cones equal to the patched
-  synthesis's; the netlist has 81,195 cells. signoff/md_lane_eco1.toml names
-  it as the synthesized netlist.
-- The project's own proof of the ECO layout now goes through that netlist:
-  `make eco-equivalence` proves the layout equal to it, and its fault twin,
-  with one rebuilt register's data pin tied to 0, must fail. `make
-  eco-equivalence-sources` compares the patched sources with it and ends
-  undecided (signoff/pending).
+### Resets of the register file
 
-### The register file's reset and START outcome (release 1.4)
-
-Release 1.4 mended two faults of the register file in every configuration
-(doc/design_review.rst, F1 and F2; runs/fabric_reset.rst). `hresetn` reached
-the register file's registers, clock-gate enables and the copy that crosses
-to `clk` straight from the pin, so an assertion just before an `hclk` edge
-could tear a rate-table row or a START copy. The core's START outcome was
-cleared by a core reset while `hclk` still read it behind the acknowledge's
-synchronizer. Each configuration was laid out again from the changed RTL.
-
-- `fabric_reset_sync` sits between the `hresetn` pin and the register file.
-  A two-flop synchronizer takes the assertion, and a kept OA21 cell, which
-  the synchronizer holds low, passes the release at once, so a transfer in
-  the first `hclk` cycle after `hresetn` rises is still served. No register,
-  clock-gate enable or crossing reads the pin.
-- The register file takes its reset values at the third rising `hclk` edge
-  that sees `hresetn` low. `hresetn` is held low for at least 10 `hclk`
-  cycles (8 before) and high for at least two between assertions.
-- `cfg_shadow` writes the START outcome only as the START acknowledge rises
-  and keeps it through a core reset, so a core reset never sets START_ERR.
-- The constraints time only the release of `hresetn`, design.json declares it
-  asynchronous, and sign-off's crossing check traces it in every
-  configuration. `make reset-proofs` proves that the register file's reset
-  rises only with an `hclk` edge and that the START outcome changes only as
-  its acknowledge rises; both run in CI with their fault twins.
-- The testbench holds the new reset timing and asserts `hresetn` between
-  `hclk` edges during START and word-7 transfers.
-- The interface specification corrects two statements (the fourth candidate
-  of a frame's last macroblock, the ROW_PENDING wait of about eight `hclk`
-  cycles) and fills ten gaps in the register file and the prediction stream.
-- The ECO sweeps 26 gates of the old cones out of the new release 1.0
-  layout, where it swept 22; its other targets are unchanged.
+`fabric_reset_sync` sits between the `hresetn` pin and the register file. A
+two-flop synchronizer takes the assertion, and a kept OA21 cell, which the
+synchronizer holds low, passes the release at once, so a transfer in the
+first `hclk` cycle after `hresetn` rises is still served. No register,
+clock-gate enable or crossing of the register file reads the pin. `hresetn`
+is held low for at least 10 `hclk` cycles and high for at least two between
+assertions. The constraints time only the release of `hresetn`, design.json
+declares it asynchronous, and `make reset-proofs` proves that the register
+file's reset rises only with an `hclk` edge and that the START outcome
+changes only as its acknowledge rises (doc/design_review.rst, F1 to F6).
 
 ### Targets and results
 
-Figures from the run "release 1.5" (the ECO's from its second sign-off run
-there): each layout signed off by `signoff run
---release` at SS, TT and FF with extracted parasitics and 5% OCV against its
-locked limits, and the project's own checks on the same layout. Paths
-through the SRAM macros rest on their typical views and are estimates.
+Figures from the run "release 1.6" (runs/release_1_6.rst): each layout
+signed off by `signoff run --release` at SS, TT and FF with extracted
+parasitics and 5% OCV against its locked limits, and the project's own
+checks on the same layout. Paths through the SRAM macros rest on their
+typical views and are estimates.
 
 | target | limit | release 1.0's design | ECO | compact | power recovery |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup at SS, hold at FF, func and shift | 1.0 GHz | +22.7 ps, +7.8 ps | +22.7 ps, +7.8 ps | +25.6 ps, +7.0 ps | +24.4 ps, +7.9 ps |
+| core clock at SS, 0.63 V, 100 C: setup at SS, hold at FF, func and shift | 1.0 GHz | +26.2 ps, +7.2 ps | +26.3 ps, +7.2 ps | +29.0 ps, +8.3 ps | +20.0 ps, +7.7 ps |
 | cycles a macroblock (bench workload) | at most 1,900 | 1,218 | 1,218 | 1,218 | 1,218 |
 | intra 4x4 reconstruction loop | at most 32 cycles | 26 | 26 | 26 | 26 |
-| standard cells, synthesized and placed | about 50,000 planned, 100,000 ceiling on synthesized cells | 81,112, 99,719 | 81,195 (the netlist that the layout carries), 99,806 | 81,361, 99,145 | 80,136, 100,069 |
+| standard cells, synthesized and placed | about 50,000 planned, 100,000 ceiling on synthesized cells | 81,108, 100,702 | 81,185 (the netlist that the layout carries), 100,784 | 80,917, 99,205 | 80,131, 99,804 |
 | die area | 34,915 um2 (frozen) for 1.0 and the ECO, at most 29,700 um2 for the derivatives | 34,914.6 um2 | 34,914.6 um2 | 29,416.6 um2 | 29,416.6 um2 |
-| standard-cell area | at most 16,951 um2 for the derivatives | 16,952.6 um2 | 16,960.6 um2 | 16,677.0 um2 | 16,730.1 um2 |
-| SLVT share | at most 32% of cells | 6.2% | 6.2% | 7.2% | 7.4% |
+| standard-cell area | at most 16,951 um2 for the derivatives | 17,071.6 um2 | 17,079.0 um2 | 16,713.9 um2 | 16,738.3 um2 |
+| SLVT share | at most 32% of cells | 6.0% | 6.0% | 6.9% | 7.5% |
 | static IR drop | 3% per rail | 1.98% | 1.98% | 1.99% | 0.87% |
-| power at the bench workload, TT | at most 45 mW for power recovery, reported for the others | 66.68 mW | 66.68 mW | 66.69 mW | 40.61 mW |
-| port registers around the mean arrival (sign-off) | 30 ps | 7.4 ps | 7.6 ps | 15.3 ps | 9.7 ps |
-| global route overflow before detailed routing | none | 6 gcell edges | the ECO's own route | 9 gcell edges | 1 gcell edge |
+| power at the bench workload, TT | at most 45 mW for power recovery, reported for the others | 66.76 mW | 66.76 mW | 67.07 mW | 40.61 mW |
+| port registers around the mean arrival (sign-off) | 30 ps | 10.6 ps | 10.6 ps | 11.9 ps | 11.2 ps |
+| global route overflow before detailed routing | none | 1 gcell edge | the ECO's own route | 91 gcell edges | 2 gcell edges |
 | routing, DRC and LVS | clean | clean | clean | clean | clean |
-| clock-domain crossings, hresetn asynchronous | every one listed | 11 of 11 items | 11 of 11 | 11 of 11 | 11 of 11 |
+| clock-domain crossings, hresetn asynchronous | every one listed | 12 of 12 items | 12 of 12 | 12 of 12 | 12 of 12 |
 | equivalence of the routed netlist to its RTL | proved | proved (scan_en held at 0) | proved equal to the netlist that it carries; the patched sources against that netlist undecided at 1800 s | proved | proved |
 | scan shift | every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
 | control outputs after reset | none unknown | none, netlist and RTL | none | none | none |
 | reset proofs | proved | both | both (the ECO's patch leaves those modules) | both | both, on the power-patched copy |
 | bench, coverage | every run, 90% lines and branches | 12 of 12, 99.7% and 98.9% | 12 of 12, 99.7% and 98.9% | 12 of 12, 99.7% and 98.9% | 12 of 12, 99.7% and 98.9% |
 | mutants | 85% main draw, 70% control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 24 of 30 (a `tool:` row), 18 of 20 |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 130, 26, 0, 0; 400 (the ECO's plan) | | 113, 26, 0, 0; 247 | | |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 130, 26, 0, 0; 400 (the ECO's plan) | | 107, 25, 0, 0; 271 | | |
 | gated groups, each with a proof | every group | | | | 33 of 41, 8 undecided |
 | verdict | SIGNOFF PASS with the release bars | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | FAIL on mutants alone, 28 passed |
 
@@ -136,28 +109,29 @@ through the SRAM macros rest on their typical views and are estimates.
   power-recovery derivative's mutant draw (a `tool:` row), its strict X
   simulation that also forces the read registers and the eight of its gated
   groups whose proofs stay undecided; and the global route, which ends with
-  gcell edges over their adjusted capacity in three of the layouts (6, 9
-  and 1 edges, one track each, all with free tracks; detailed routing is
+  gcell edges over their adjusted capacity in three of the layouts (1 edge
+  in release 1.0's layout, 91 in the compact derivative's and 2 in the
+  power-recovery derivative's, all with free tracks; detailed routing is
   clean). The power-recovery derivative is not signed off.
 - The ECO's proof: the ECO layout is proved equal to the netlist that it
   carries, by sign-off and by `make eco-equivalence`, and sign-off's rtl
-  check of the layout against the patched sources passed, with 1,514 of
-  76,437 compare points resting on 20,000 random cycles rather than a proof.
+  check of the layout against the patched sources passed, with 1,523 of
+  76,440
+  compare points resting on 20,000 random cycles rather than a proof.
   The equivalence checker finds no relation between the patched sources and
-  that netlist within 1800 s, with or without release 1.0's synthesis as
-  hints (runs/release_1_5.rst).
+  that netlist within 1800 s (runs/release_1_6.rst).
 - The mutant row: sign-off's proof that a mutant changes no output ran under
   a 20 s CPU limit at patience 3 and 10 alike, where its help gives about a
   minute, and the gate enables of u_fwd_xform's column stage and of u_rate's
   read register stuck at 1 stay undecided survivors (runs/power.rst). No own
   check proves them equal at md_lane's ports.
-- Sign-off takes nine registers of the fabric reset's crossing on their
-  reason (`other/hresetn`): the second stage of its synchronizer, the copy
-  that crosses to `clk` and the clears of the four synchronizers from `clk`.
-  `make reset-proofs` stands in for them.
-- After `hresetn` falls the register file serves the bus for up to three
-  `hclk` edges, so `ahb_hreadyout` can stay low into the reset, where
-  AHB-Lite asks a slave to hold it high (doc/integration.rst).
+- Sign-off takes ten registers of the fabric reset's crossing on their
+  reason (`other/hresetn` and `other/hresetn#2`): the second stage of its
+  synchronizer, the copy that crosses to `clk`, the clears of the four
+  synchronizers from `clk` and the bus outputs' reset flop. `make
+  reset-proofs` stands in for the first nine; no own check proves that the
+  bus outputs' flop reaches only the gates of `ahb_hreadyout` and
+  `ahb_hresp`, which the RTL shows.
 - The testbench's cases with `hresetn` between edges all ended with the row
   written or the frame run at this clock phase; the row absent and no frame
   outcomes of those cases were not reached. The window in which `rst_n` may
@@ -186,6 +160,7 @@ changed and what stayed open at the time.
 | 1.2 | 4b545fa | the compact derivative, 15.7% less die (runs/compact.rst) | runs/release_1_2.rst | SIGNOFF PASS for all three |
 | 1.3 | 6fd8622 | the power-recovery derivative, 40.67 mW against 66.70 mW (runs/power.rst) | runs/release_1_3.rst | SIGNOFF PASS for three, SIGNOFF FAIL for the derivative on its mutant draw |
 | 1.4 | 2a53481 | the register file's fabric reset and START outcome mended in every configuration, each laid out again (runs/fabric_reset.rst) | runs/release_1_4.rst | SIGNOFF PASS for release 1.0's design and the compact derivative, SIGNOFF FAIL for the ECO on its equivalence check and for the power-recovery derivative on its mutant draw |
+| 1.5 | 34218b3 | the ECO signed off against the netlist that its layout carries (`make eco-reference`) | runs/release_1_5.rst | SIGNOFF PASS for three, SIGNOFF FAIL for the power-recovery derivative on its mutant draw |
 
 ## Hand-off views
 
