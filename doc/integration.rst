@@ -186,8 +186,8 @@ frame-store ports, and 900 ps of the ``hclk`` period on the AHB-Lite port and
 ``irq``. Every output comes from a flop, ``ahb_hreadyout`` and
 ``ahb_hresp`` through one gate, and every input goes to a flop near its pin.
 
-Inside the block the worst hold slack is +7.6 ps at FF and the worst setup
-slack +23.4 ps at SS (run "closure pass" in runs/). Flat timing at a top can read
+Inside release 1.0's layout the worst hold slack is +7.2 ps at FF and the
+worst setup slack +26.2 ps at SS (run "release 1.6" in runs/). Flat timing at a top can read
 hold inside a block a few picoseconds worse than the block alone, so the top
 should time the block flat with its SPEF before it signs off hold.
 
