@@ -340,9 +340,11 @@ transfer while ``hresetn`` is low, up to the        OKAY with no wait state; the
 second rising edge of ``hclk`` that sees it low     file serves it as if ``hresetn`` were
                                                     high and takes its reset values at the
                                                     third such edge, so a read returns its
-                                                    register and a write is written only if
-                                                    it needs no wait state and is taken at
-                                                    the first
+                                                    register, a START taken at the first
+                                                    such edge may still start its frame, and
+                                                    any other write is written only if it
+                                                    needs no wait state and is taken at the
+                                                    first
 transfer while ``hresetn`` is low, from the third   OKAY with no wait state, and nothing
 rising edge of ``hclk`` that sees it low            changes, for word and sub-word transfers
                                                     alike
